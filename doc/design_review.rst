@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below was shown with a failing case. The plan now carries every fix, and no
+requirement was eased. Rows R12 onwards were found later in this project and reviewed the same way. The last
+column names the testbench run (``+test=NAME``), model check or sign-off check that covers the row. A row whose
+run does not pass yet is marked *open* there, with the run's state in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The recommended 8 bpc parameters need ``rc_bits`` of 13,830 bits, and a chunk arriving at the link rate
+       comes 1320 bytes ahead of the rate model. One engine peaks near 2990 bytes (3200 with
+       ``first_line_bpg_offset`` 15), more than the 2048-byte 256x64. A refusal rule on ``rc_model_size`` refused
+       every standard PPS, and starting at the first chunk underflowed in line 0.
+     - serious
+     - The rate buffer continues into words 214 to 255 of the line buffer (3392 bytes in all). A PPS is accepted
+       or refused by ``rc_bits`` plus the arrival lead. An engine starts at ``initial_dec_delay``.
+     - ``+test=rclimit`` (largest accepted ``rc_bits``, an 8-line slice whose rate model fills then empties, and
+       a PPS just over it that must be refused); the codec model's rate-buffer peak check
+   * - R2
+     - ``ready`` held low fills the buffers, the link drops a word, a chunk is short, and the core waits for bytes
+       that only come after it acknowledges; every later frame is lost. Fill read as data, a bit error and a
+       refused PPS end the same way.
+     - serious
+     - Separate four-phase frame-end and frame-start handshakes. Frame end completes unconditionally in a bounded
+       time (see R12), a refused PPS is acknowledged as refused and its frame discarded, and byte count and slice
+       ends are checked against the PPS.
+     - ``+test=truncated``, ``+test=refused``, ``+test=overflow``, each followed by a good frame that must match
+   * - R3
+     - A link reset mid-frame reads as a new request, a core reset restarts the read pointer at 0 while the write
+       pointer stands at 200, a core reset after an even number of configuration updates leaves stale settings,
+       and a 2.5 ns reset pulse can be missed in another domain.
+     - serious
+     - Each domain's reset state is carried as a level and held until acknowledged. Both ends of each touched
+       crossing reset together and neither leaves until both have entered. Handshakes are four-phase. The
+       ``hclk`` side resends the configuration. Resets last at least 15 ns. Leaving test mode needs all three
+       resets.
+     - ``+test=reset`` (each domain alone in mid-traffic, an access in the first cycle after each reset, and a
+       bit-exact next frame)
+   * - R4
+     - With a two-flop synchronizer on ``hresetn``, a write in the first ``hclk`` cycle after reset is completed
+       with OKAY while the registers are still in reset, so it is lost.
+     - serious
+     - The ``hclk`` domain uses ``hresetn`` directly as its synchronous reset, and it is timed as an AHB-Lite
+       input. Other domains take it through synchronizers.
+     - ``+test=reset`` (write and read back in the first ``hclk`` cycle after ``hresetn`` rises)
+   * - R5
+     - The link has no back-pressure. At the full link rate the buffers fill within five lines; at the fastest
+       lossless rate the figure measures only the bench's own feed, and one idle engine cycle per line gives
+       3.198.
+     - serious
+     - The workload sends lines 1% faster than the engines' line time for a bounded number of lines, with
+       ``ready`` high. The figure is measured from line start to line start at both ports. An overflow flag fails
+       the run.
+     - ``+test=workload`` and its ``FIGURE gpix_per_s``, held to the locked goal of 3.2
+   * - R6
+     - Rails on M1 and M2 run the same way as M8, so a row that no M8 strap covers hangs on M9 stacks alone. At the
+       50 um feed pitch the rails lose 13 mV and a single-cut stack 6 mV more, 19 mV against 18.9 mV.
+     - serious
+     - Every M9 strap drops a stack onto each rail of its net that it crosses, with the stacks' M7 pads off the
+       reserved tracks. M8 and M9 straps at 10 um or less for each net, about 2 um wide.
+     - sign-off ``ir`` at the slow corner with the bump model as sources; the floorplan check for stacks on
+       reserved M7 tracks
+   * - R7
+     - Two overflow events within one ``hclk`` period flip a toggle twice, so ``hclk`` sees none and ``irq`` stays
+       low during data loss.
+     - minor
+     - Sticky flags in the source domain, their level synchronized, cleared from ``hclk`` by request and
+       acknowledge.
+     - ``+test=regs`` (back-to-back events, a clear that meets a new event)
+   * - R8
+     - A budget on ``lnk_*`` would ask an input delay of 2.2 ns of ``lnk_rst_n``, which an asynchronous input
+       bounded at 1.25 ns cannot have.
+     - minor
+     - The locked budget names ``lnk_sym`` only. ``lnk_rst_n`` and ``core_rst_n`` stay asynchronous with
+       synchronizers.
+     - sign-off ``sdc`` and ``constrained``
+   * - R9
+     - With 8000 cells per engine and 10,000 for the rest, a rule that picks the count nearest 50,000 cells picks
+       five engines, and the fifth has no slice.
+     - minor
+     - ``NUM_ENGINES`` is fixed at 4 by the function. The first synthesis corrects the planned cell count only.
+     - the first synthesis record in ``runs/``
+   * - R10
+     - Engines wait for bits, so their lags depend on the picture. With a flat slice beside a busy one the reorder
+       buffer holds 2036 to 2350 of 2560 pixels when a line ends, and ``ready`` can stay low only 105 to 262 cycles.
+     - minor
+     - The plan derives the margin from the worst stagger, and the interface document states a ``ready``-low
+       budget of 100 core cycles per line.
+     - ``+test=flatbusy`` (flat slice beside a busy one, ``ready`` low for the stated budget, no loss)
+   * - R11
+     - A write to CTRL followed at once by a read of CTRL returns the old value, because the read data is sampled
+       before the register takes the write. A W1C followed by a status read loses the clear the same way.
+     - minor
+     - A read of the register written in the previous data phase forwards ``hwdata``, and the interface document
+       states it.
+     - ``+test=regs`` (back-to-back write and read of every writable register and of the W1C status)
+   * - R12
+     - Vertical blanking starts right after the last active line's bytes, while the FIFO and the engines still
+       hold that line. A frame end that discards at once cuts the last lines of every frame.
+     - serious
+     - Frame end first drains the frame's own data, and ends when every line has been sent or after 16,384 core
+       cycles, whichever is first. Only then is a started packet completed with zeros and the FIFO discarded.
+     - every run that compares whole frames, and ``+test=truncated`` for the time-out path

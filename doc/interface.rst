@@ -1,0 +1,391 @@
+Apure-DSC interfaces
+====================
+
+This document gives everything that can be seen at the block's ports and registers. A testbench written from it
+alone must be able to tell a correct block from a faulty one. The design itself is described in the design plan
+(*Apure-DSC design plan*) and the coded stream in the codec document (*Apure-DSC codec subset*).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 15 ns
+   * - ``lnk_clk``
+     - in
+     - 1
+     -
+     - link clock, 202.5 MHz
+   * - ``lnk_rst_n``
+     - in
+     - 1
+     - async
+     - link reset, active low, at least 15 ns
+   * - ``lnk_sym``
+     - in
+     - 144
+     - ``lnk_clk``
+     - four lanes of four decoded symbols
+   * - ``dsi0_data``, ``dsi1_data``
+     - out
+     - 64
+     - ``core_clk``
+     - packet bytes, byte 0 in bits 7:0
+   * - ``dsi0_keep``, ``dsi1_keep``
+     - out
+     - 8
+     - ``core_clk``
+     - byte valid; only a packet's last word may be partial
+   * - ``dsi0_last``, ``dsi1_last``
+     - out
+     - 1
+     - ``core_clk``
+     - last word of a packet
+   * - ``dsi0_valid``, ``dsi1_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - word valid
+   * - ``dsi0_ready``, ``dsi1_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the DSI adapter takes the word
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 200 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB-Lite reset, active low, released synchronously to ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - level interrupt, registered
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable, test mode; both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     -
+     - scan chains; ``scan_out`` is 0 in functional operation
+
+Link symbol bus
+---------------
+
+``lnk_sym`` carries lane ``l`` (0 to 3), symbol ``s`` (0 to 3, 0 first in time) in bits ``[36*l + 9*s +: 9]``.
+Bit 8 of a symbol is set for a control (K) code. The PHY has already decoded 8b/10b and descrambled the stream.
+
+.. list-table:: Control codes
+   :header-rows: 1
+
+   * - Code
+     - Symbol
+     - Meaning
+   * - BS
+     - ``0x1BC`` (K28.5)
+     - blanking start
+   * - BE
+     - ``0x1FB`` (K27.7)
+     - blanking end, active data follows
+   * - SS
+     - ``0x15C`` (K28.2)
+     - secondary data packet start
+   * - SE
+     - ``0x1FD`` (K29.7)
+     - secondary data packet end
+   * - FS
+     - ``0x1FE`` (K30.7)
+     - fill start
+   * - FE
+     - ``0x1F7`` (K23.7)
+     - fill end
+
+Every control code is sent on all four lanes in the same symbol time. Stream byte ``i`` of a line travels on lane
+``i % 4``, so one symbol time carries four bytes. A lane can arrive up to 8 symbol times later than another, and
+the receiver aligns the lanes on BS.
+
+Each line starts with BS, then VB-ID, Mvid (0x00) and Maud (0x00) on every lane. Bit 0 of VB-ID is set in a
+vertical blanking line and bit 6 is always set (compressed stream). Blanking fill (0x00 data symbols), an optional
+PPS packet and more fill follow, then BE. An active line's data follows BE in transfer units of 64 symbol times.
+A transfer unit holds ``N`` data symbol times and, when ``N`` is below 64, an FS, ``62 - N`` fill symbols and an FE.
+``N`` is at most 62, or exactly 64. The next BS ends the line's active region, and may cut the last transfer unit
+short.
+
+A frame is a run of vertical blanking lines followed by active lines. The first BS with VB-ID bit 0 set after an
+active line starts the vertical blanking that ends the frame. Each active line carries exactly
+``4 * chunk_size`` bytes of stream, the four chunks of that picture line in slice order. Any further data symbols
+before the next BS are padding and are dropped.
+
+PPS packet
+~~~~~~~~~~
+
+The picture parameter set travels in a secondary data packet in the fill of a vertical blanking line, before
+BE. It is laid out as follows. SS, then the header bytes HB0 = 0x00, HB1 = 0x10, HB2 = 0x7F, HB3 = 0x00,
+then one parity byte equal to the XOR of the four header bytes, then the 128 PPS bytes in 32 groups of four, each
+group followed by its parity byte (the XOR of the group). That is 165 bytes, padded with 0x00 to 168, then SE.
+The bytes are striped across the lanes like stream data. A packet with any parity byte wrong is discarded and
+flagged (``pps_parity_error``). The 128 PPS bytes follow the DSC PPS layout given in the codec document.
+
+A frame starts only if a PPS packet passed its parity check in the vertical blanking before it. A frame that has
+no good PPS in its blanking is not decoded: its data is dropped at the link.
+
+PPS acceptance
+~~~~~~~~~~~~~~
+
+The core accepts a PPS only when ``CTRL.core_enable`` is 1 and the PPS is inside the supported subset, as the
+codec document states (8 bpc, RGB, 4:4:4, picture width 7680, slice width 1920, the listed bit rates, and
+``rc_bits`` within the rate buffer). A refused frame raises ``pps_refused``, counts in ``REFUSED_COUNT`` and
+produces no DSI output. Its data is read from the FIFO and discarded at the link rate.
+
+DSI ports
+---------
+
+Each port is an AXI-Stream style source. ``valid`` never falls without a transfer, and ``data``, ``keep`` and
+``last`` are held while ``valid`` is high and ``ready`` is low. A transfer happens on a ``core_clk`` edge with both
+high. Every output comes straight from a flop.
+
+Port 0 carries the left panel (slices 0 and 1, picture columns 0 to 3839) and port 1 the right panel (slices 2
+and 3, columns 3840 to 7679). For each frame a port sends:
+
+1. a Vsync Start short packet (data type 0x01), then
+2. for every picture line, a Hsync Start short packet (data type 0x21) followed by one long packet of packed
+   RGB888 pixels (data type 0x3E) with the line's 3840 pixels.
+
+.. list-table:: Packet bytes
+   :header-rows: 1
+
+   * - Packet
+     - Bytes
+   * - Short
+     - DI, 0x00, 0x00, ECC (one word, ``keep`` 0x0F)
+   * - Long
+     - DI, WC low, WC high, ECC, 11,520 payload bytes (R, G, B for each pixel from left to right), CRC low,
+       CRC high
+
+DI is ``(vc << 6) | data_type`` with ``vc`` from ``DSI_CFG`` for that port. WC is 11,520 (0x2D00). The ECC is the
+MIPI DSI 6-bit Hamming code over the 24 header bits, with bits 7:6 of the ECC byte zero. The CRC is the MIPI DSI
+checksum: polynomial x^16 + x^12 + x^5 + 1 processed LSB first (0x8408 reflected), initial value 0xFFFF, no final
+inversion. A long packet is 11,526 bytes, so it takes 1441 words and its last word has ``keep`` 0x3F. ``last`` is
+set on the final word of every packet.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The port can hold ``ready`` low at any time. A port stalls its two engines only when its reorder buffer is full,
+and the stall backs up into the rate buffers and the FIFO. ``ready`` may be held low for up to 100 core cycles in
+each line time at the worst engine stagger without loss of data. A longer or more frequent stall can fill the
+FIFO, after which link data is dropped and ``fifo_overflow`` is raised. The frame in which data was lost is
+decoded from wrong bits and its output is not defined, but its packets are complete and well formed, and the next
+frame with a good PPS decodes exactly.
+
+Frame end
+~~~~~~~~~
+
+Vertical blanking starts right after the last active line's bytes, while the FIFO and the engines still hold that
+line. The core therefore first decodes and sends the data of the frame that it has already received. It ends the
+frame when every line has been sent, or 16,384 core cycles (20.48 us) after it saw the frame end, whichever comes
+first. A packet that is still open at that point is completed with zero pixels, and ``dsi_abort`` is raised. A
+frame whose bytes all arrive and whose ports are not held off is always sent in full. A frame cut short (fewer
+lines or bytes than its PPS gives) raises ``frame_mismatch`` and usually ``dsi_abort`` too. The next frame start
+must come at least 16,600 core cycles after the frame end, which the product's vertical blanking of over 600 line
+times always allows. A frame start that comes earlier is dropped and raises ``frame_start_dropped``.
+
+Registers
+---------
+
+The AHB-Lite slave has zero wait states (``hreadyout`` is 1) and always answers OKAY (``hresp`` 0). A transfer
+acts when ``hsel``, ``hready`` and ``htrans[1]`` (NONSEQ or SEQ) are high in its address phase. Byte and halfword
+writes change only their own byte lanes. Unmapped addresses read as 0 and ignore writes. A read of the register
+that the previous transfer wrote returns the value just written, because ``hwdata`` is forwarded.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4453_4301
+     - block identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] ``core_enable``: PPS accepted only while 1. [1] ``link_enable``: the link receiver ignores the stream
+       while 0
+   * - 0x008
+     - DSI_CFG
+     - RW
+     - 0
+     - [1:0] ``vc0``, [5:4] ``vc1``: virtual channel of port 0 and port 1
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - [0] ``core_up``, [1] ``link_up``, [2] ``frame_active``, [3] ``pps_valid`` (a PPS has been accepted since
+       the core reset)
+   * - 0x010
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - event bits, below
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - one enable per event bit
+   * - 0x018
+     - SCRATCH
+     - RW
+     - 0
+     - free for software
+   * - 0x020
+     - FRAME_COUNT
+     - RO
+     - 0
+     - frames completed since the core reset
+   * - 0x024
+     - REFUSED_COUNT
+     - RO
+     - 0
+     - frames refused since the core reset
+   * - 0x030
+     - PPS_PIC
+     - RO
+     - 0
+     - [15:0] ``pic_width``, [31:16] ``pic_height`` of the last accepted PPS
+   * - 0x034
+     - PPS_SLICE
+     - RO
+     - 0
+     - [15:0] ``slice_width``, [31:16] ``slice_height``
+   * - 0x038
+     - PPS_RATE
+     - RO
+     - 0
+     - [9:0] ``bits_per_pixel`` (1/16 bpp), [31:16] ``chunk_size``
+
+.. list-table:: Event bits of IRQ_STATUS and IRQ_ENABLE
+   :header-rows: 1
+
+   * - Bit
+     - Event
+     - Domain
+     - Set when
+   * - 0
+     - ``fifo_overflow``
+     - link
+     - a stream word was dropped because the FIFO was full
+   * - 1
+     - ``pps_parity_error``
+     - link
+     - a PPS packet failed a parity check
+   * - 2
+     - ``pps_refused``
+     - core
+     - the core refused a PPS
+   * - 3
+     - ``frame_start_dropped``
+     - link or core
+     - a frame start came while a handshake was still open
+   * - 4
+     - ``frame_mismatch``
+     - core
+     - a frame ended with a byte count or slice ends other than its PPS gives
+   * - 5
+     - ``rate_buffer_error``
+     - core
+     - a rate buffer overflowed, or an engine ran out of bits past the rate model
+   * - 6
+     - ``lane_skew_error``
+     - link
+     - the lanes' BS codes were more than 8 symbol times apart
+   * - 7
+     - ``dsi_abort``
+     - core
+     - a DSI packet was completed with zero pixels at frame end
+
+An event sets its bit and the bit stays set until software writes 1 to it. ``irq`` is the registered OR of
+``IRQ_STATUS & IRQ_ENABLE``. Events are held in their own domain and reach ``IRQ_STATUS`` a few ``hclk`` cycles
+later. Two events of one kind in quick succession set the bit once, and neither is lost. A clear and a new event
+of the same kind that meet leave the bit set, so a clear never hides an event that happened after it was issued.
+The order of a clear and an event that are less than the crossing time apart is otherwise free.
+
+``CTRL`` and ``DSI_CFG`` take effect in the core and the link at the next frame boundary after the write. Counters
+and PPS fields are copies taken a few cycles before the read and can lag the core by one update.
+
+Resets
+------
+
+Every reset must last at least 15 ns, and all clocks must run while it is held.
+
+.. list-table:: Behavior of each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Link port
+     - DSI ports
+     - AHB port
+   * - ``core_rst_n``
+     - data is dropped until the core is up again; the link waits for the next frame start
+     - ``valid`` falls in the first cycle of the reset and stays 0; a packet in progress is abandoned
+     - works throughout; core-owned registers (STATUS bits 0, 2, 3, FRAME_COUNT, REFUSED_COUNT, PPS_*, core
+       events) read their reset values while the core is down, and the configuration is sent again after
+   * - ``lnk_rst_n``
+     - ignored while in reset; the link waits for the next frame start
+     - the frame in progress is ended as at a frame end
+     - works throughout; link-owned values read their reset values while the link is down, and the configuration
+       is sent again after
+   * - ``hresetn``
+     - unaffected, but a frame in progress is abandoned
+     - the frame in progress is ended as at a frame end
+     - every register returns to its reset value; a transfer in the first cycle after ``hresetn`` rises acts
+       normally
+
+A reset of one domain resets both ends of every crossing that it touches. No port accepts a transfer while the
+logic behind it is in reset. After any reset, the first frame whose vertical blanking starts after the reset has
+ended and that has a good PPS is decoded exactly.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high the reset synchronizers are bypassed and the FIFO macros are held disabled. ``scan_en``
+selects scan shift. Leaving test mode requires ``core_rst_n``, ``lnk_rst_n`` and ``hresetn`` to be asserted
+together, because scan leaves both ends of every crossing in arbitrary states.
