@@ -280,7 +280,7 @@ module link_rx #(
   logic [1:0]  ss_slot;
   logic        lane_mismatch;
 
-  assign pps_chunk = {pps_bank[20*8 +: 8], pps_bank[21*8 +: 8]};
+  assign pps_chunk = {pps_bank[14*8 +: 8], pps_bank[15*8 +: 8]};
   assign handshake_idle = !fs_req && !fs_ack_sync && !fe_pending && !fe_req && !fe_ack_sync;
 
   always_comb begin
