@@ -165,7 +165,9 @@ module frame_ctrl
 
   // frame sequence
 
-  logic [2:0]                  decode_wait;
+  localparam int DECODE_WAIT_BITS = $clog2(PPS_DECODE_CYCLES + 1);
+
+  logic [DECODE_WAIT_BITS-1:0] decode_wait;
   logic                        decide;
   logic                        accept;
   logic                        fields_load;
@@ -177,7 +179,7 @@ module frame_ctrl
   logic                        frame_done;
   logic                        frame_refused;
 
-  assign decide = state == DECODE && decode_wait == 3'd0;
+  assign decide = state == DECODE && decode_wait == '0;
   assign accept = decide && decoded_supported && core_enable;
   assign fields_load = accept && link_cross_rst_n;
   assign end_now = state == ENDING && (packetizer_idle == 2'b11 || end_timer == '1);
@@ -215,8 +217,8 @@ module frame_ctrl
         fs_refused <= 1'b0;
       end
 
-      if (decode_wait != 3'd0)
-        decode_wait <= decode_wait - 3'd1;
+      if (decode_wait != '0)
+        decode_wait <= decode_wait - 1'b1;
 
       if (state == ENDING)
         end_timer <= end_timer + 1'b1;
@@ -242,7 +244,7 @@ module frame_ctrl
           fs_refused <= 1'b1;
           state <= REFUSED;
         end else begin
-          decode_wait <= 3'(PPS_DECODE_CYCLES);
+          decode_wait <= DECODE_WAIT_BITS'(PPS_DECODE_CYCLES);
           state <= DECODE;
         end
       end else begin
