@@ -231,6 +231,11 @@ def cases():
              [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 12), "mismatch", cut_bytes=16),
               FrameSpec(make(slice_height=2, pic_height=2), texture(2, 13), vblank=10)],
              events={"frame_mismatch"}, events_allowed={"rate_buffer_error", "dsi_abort"}),
+        Case("overflow", "the flat-beside-busy frame, during which the bench holds port 0 not ready long enough to "
+             "overflow the FIFO, then a basic frame after ten blanking lines that must decode exactly", framing,
+             [FrameSpec(make(slice_height=4, pic_height=4),
+                        columns(noise(4, 4), flat(4, (40, 80, 120)), flat(4, (200, 30, 60)), noise(4, 5))),
+              FrameSpec(make(slice_height=2, pic_height=2), texture(2, 1), vblank=10)]),
         Case("parity", "a PPS with one flipped bit (frame dropped), a good frame, a frame with no PPS (dropped)",
              framing,
              [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 14), "dropped", pps_flip_bit=flip),

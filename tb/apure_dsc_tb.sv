@@ -1,0 +1,1207 @@
+`timescale 1ns/1ps
+
+module apure_dsc_tb;
+
+  localparam real LINK_PERIOD = 4.938;
+  localparam real BUS_PERIOD = 5.0;
+  localparam real RESET_HOLD = 20.0;
+  localparam real BUS_DRIVE = 1.0;
+  localparam real LINK_DRIVE = 1.0;
+
+  localparam logic [8:0] SYMBOL_BS = 9'h1BC;
+  localparam logic [5:0] TYPE_VSYNC = 6'h01;
+  localparam logic [5:0] TYPE_HSYNC = 6'h21;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_DSI_CFG = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h010;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h014;
+  localparam logic [11:0] REG_SCRATCH = 12'h018;
+  localparam logic [11:0] REG_FRAME_COUNT = 12'h020;
+  localparam logic [11:0] REG_REFUSED_COUNT = 12'h024;
+  localparam logic [11:0] REG_PPS_PIC = 12'h030;
+  localparam logic [11:0] REG_PPS_SLICE = 12'h034;
+  localparam logic [11:0] REG_PPS_RATE = 12'h038;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4301;
+
+  localparam logic [31:0] EVENT_FIFO_OVERFLOW = 32'h01;
+  localparam logic [31:0] EVENTS_LINK = 32'h43;
+  localparam logic [31:0] EVENTS_ALL = 32'hFF;
+  localparam logic [31:0] EVENTS_ABANDON = 32'hB8;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic        last;
+  } dsi_word_t;
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } bus_op_t;
+
+  typedef enum int {DECODED, REFUSED, DROPPED, DAMAGED} outcome_t;
+
+  // clocks, with unrelated start phases
+  real core_period = 1.25;
+  logic core_clk = 1'b0;
+  logic lnk_clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.31;
+    // verilator lint_off ZERODLY
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+    // verilator lint_on ZERODLY
+  end
+
+  initial begin
+    #1.7;
+    forever #(LINK_PERIOD / 2.0) lnk_clk = ~lnk_clk;
+  end
+
+  initial begin
+    #3.13;
+    forever #(BUS_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // design under test
+  logic         core_rst_n = 1'b0;
+  logic         lnk_rst_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic [143:0] lnk_sym = '0;
+  logic [63:0]  dsi0_data;
+  logic         dsi0_valid;
+  logic         dsi0_last;
+  logic [7:0]   dsi0_keep;
+  logic         dsi0_ready = 1'b0;
+  logic [63:0]  dsi1_data;
+  logic         dsi1_valid;
+  logic         dsi1_last;
+  logic [7:0]   dsi1_keep;
+  logic         dsi1_ready = 1'b0;
+  logic         hsel = 1'b0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'b010;
+  logic         hready = 1'b1;
+  logic [31:0]  hwdata = '0;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic [15:0]  scan_out;
+  logic         irq;
+
+  apure_dsc dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .lnk_clk    (lnk_clk),
+    .lnk_rst_n  (lnk_rst_n),
+    .lnk_sym    (lnk_sym),
+    .dsi0_data  (dsi0_data),
+    .dsi0_valid (dsi0_valid),
+    .dsi0_last  (dsi0_last),
+    .dsi0_keep  (dsi0_keep),
+    .dsi0_ready (dsi0_ready),
+    .dsi1_data  (dsi1_data),
+    .dsi1_valid (dsi1_valid),
+    .dsi1_last  (dsi1_last),
+    .dsi1_keep  (dsi1_keep),
+    .dsi1_ready (dsi1_ready),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hready     (hready),
+    .hwdata     (hwdata),
+    .hrdata     (hrdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (16'h0000),
+    .scan_out   (scan_out),
+    .irq        (irq)
+  );
+
+  // run settings
+  string test_name = "stream";
+  string case_root = "tests/cases";
+  string case_list = "basic";
+  int error_count = 0;
+  int error_limit = 20;
+  real timeout_us = 0.0;
+
+  // report and count a failed check
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void check_value(string what, logic [31:0] got, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF);
+    if ((got & mask) !== (want & mask))
+      fail($sformatf("%s read %08h, expected %08h under mask %08h", what, got, want, mask));
+  endfunction
+
+  // small generator of its own, so runs repeat under any simulator seed
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // case description
+  string case_keys[string];
+
+  function automatic int case_int(string key, int fallback);
+    int value;
+    if (!case_keys.exists(key))
+      return fallback;
+    if ($sscanf(case_keys[key], "%d", value) != 1)
+      return fallback;
+    return value;
+  endfunction
+
+  function automatic string case_text(string key, string fallback);
+    if (!case_keys.exists(key))
+      return fallback;
+    return case_keys[key];
+  endfunction
+
+  function automatic bit is_comment(string line);
+    int i;
+    i = 0;
+    while (i < line.len() && (line[i] == " " || line[i] == "\t"))
+      i++;
+    if (i >= line.len() || line[i] == "\n" || line[i] == "\r")
+      return 1;
+    if (line[i] == "#")
+      return 1;
+    return i + 1 < line.len() && line[i] == "/" && line[i + 1] == "/";
+  endfunction
+
+  task automatic read_case_keys(string path);
+    int file;
+    string line;
+    string key;
+    string value;
+    int split;
+    case_keys.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("BENCH NOTE no %s", path);
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (is_comment(line))
+        continue;
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+        line = line.substr(0, line.len() - 2);
+      split = 0;
+      while (split < line.len() && line[split] != " " && line[split] != "\t")
+        split++;
+      key = line.substr(0, split - 1);
+      while (split < line.len() && (line[split] == " " || line[split] == "\t"))
+        split++;
+      value = split < line.len() ? line.substr(split, line.len() - 1) : "";
+      case_keys[key] = value;
+    end
+    $fclose(file);
+  endtask
+
+  // link stream and the frame boundaries seen on lane 0
+  logic [143:0] link_words[$];
+  int link_active_start[$];
+  int link_active_end[$];
+  outcome_t link_outcome[$];
+  int link_position = -1;
+  bit link_done = 1'b0;
+
+  task automatic read_link(string path);
+    int file;
+    string line;
+    logic [143:0] word;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (is_comment(line))
+        continue;
+      if ($sscanf(line, "%h", word) == 1)
+        link_words.push_back(word);
+    end
+    $fclose(file);
+  endtask
+
+  // A frame's active lines run from the first BS whose VB-ID has the vertical
+  // blanking flag clear to the next BS that has it set, as seen on lane 0.
+  function automatic void find_link_frames();
+    bit in_blanking;
+    bit expect_vbid;
+    int bs_word;
+    logic [8:0] symbol;
+    link_active_start.delete();
+    link_active_end.delete();
+    in_blanking = 1'b1;
+    expect_vbid = 1'b0;
+    bs_word = 0;
+    foreach (link_words[i]) begin
+      for (int s = 0; s < 4; s++) begin
+        symbol = link_words[i][9 * s +: 9];
+        if (expect_vbid) begin
+          expect_vbid = 1'b0;
+          if (!symbol[0] && in_blanking) begin
+            link_active_start.push_back(bs_word);
+            in_blanking = 1'b0;
+          end else if (symbol[0] && !in_blanking) begin
+            link_active_end.push_back(bs_word);
+            in_blanking = 1'b1;
+          end
+        end
+        if (symbol == SYMBOL_BS) begin
+          expect_vbid = 1'b1;
+          bs_word = i;
+        end
+      end
+    end
+    if (!in_blanking)
+      link_active_end.push_back(link_words.size());
+  endfunction
+
+  // expected DSI words, split into frames at each Vsync Start
+  dsi_word_t expected[2][$];
+  int frame_first[2][$];
+  int frame_link[$];
+  bit frame_checked[$];
+  bit garbage_before[$];
+  bit garbage_after_last;
+
+  function automatic bit is_short(dsi_word_t word);
+    return word.keep == 8'h0F && word.last;
+  endfunction
+
+  function automatic bit is_vsync(dsi_word_t word);
+    return is_short(word) && word.data[5:0] == TYPE_VSYNC;
+  endfunction
+
+  task automatic read_expected(int port, string path);
+    int file;
+    string line;
+    logic [63:0] data;
+    int keep;
+    int last;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (is_comment(line))
+        continue;
+      if ($sscanf(line, "%h %h %h", data, keep, last) == 3)
+        expected[port].push_back('{data, keep[7:0], last[0]});
+    end
+    $fclose(file);
+  endtask
+
+  function automatic void find_expected_frames();
+    for (int p = 0; p < 2; p++) begin
+      frame_first[p].delete();
+      foreach (expected[p][i])
+        if (is_vsync(expected[p][i]))
+          frame_first[p].push_back(i);
+    end
+  endfunction
+
+  // case facts gathered over the parts of a run's case
+  logic [31:0] want_events;
+  logic [31:0] allowed_events;
+  int pps_lines;
+  int pps_slice_height;
+  int pps_bits_per_pixel;
+  int pps_chunk_size;
+
+  function automatic logic [31:0] event_bits(string text);
+    string item;
+    logic [31:0] bits;
+    int start;
+    bits = 0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == "," || text[i] == " ") begin
+        if (i > start) begin
+          item = text.substr(start, i - 1);
+          case (item)
+            "fifo_overflow":       bits[0] = 1'b1;
+            "pps_parity_error":    bits[1] = 1'b1;
+            "pps_refused":         bits[2] = 1'b1;
+            "frame_start_dropped": bits[3] = 1'b1;
+            "frame_mismatch":      bits[4] = 1'b1;
+            "rate_buffer_error":   bits[5] = 1'b1;
+            "lane_skew_error":     bits[6] = 1'b1;
+            "dsi_abort":           bits[7] = 1'b1;
+            "none": ;
+            default: fail($sformatf("unknown event name %s", item));
+          endcase
+        end
+        start = i + 1;
+      end
+    end
+    return bits;
+  endfunction
+
+  // One line per link frame: frameN OUTCOME lines L slice_height H bits_per_pixel B chunk_size C ...
+  function automatic void read_outcomes();
+    string outcome;
+    int lines;
+    int slice_height;
+    int bits_per_pixel;
+    int chunk_size;
+    int frames;
+    frames = case_int("frames", 0);
+    for (int f = 0; f < frames; f++) begin
+      outcome = "decoded";
+      if ($sscanf(case_text($sformatf("frame%0d", f), "decoded"), "%s lines %d slice_height %d bits_per_pixel %d chunk_size %d",
+                  outcome, lines, slice_height, bits_per_pixel, chunk_size) != 5)
+        lines = 0;
+      case (outcome)
+        "decoded": begin
+          link_outcome.push_back(DECODED);
+          if (lines > 0) begin
+            pps_lines = lines;
+            pps_slice_height = slice_height;
+            pps_bits_per_pixel = bits_per_pixel;
+            pps_chunk_size = chunk_size;
+          end
+        end
+        "refused": link_outcome.push_back(REFUSED);
+        "dropped": link_outcome.push_back(DROPPED);
+        default: link_outcome.push_back(DAMAGED);
+      endcase
+    end
+    want_events |= event_bits(case_text("events", ""));
+    allowed_events |= event_bits(case_text("events_allowed", ""));
+  endfunction
+
+  // Pair expected frames with decoded link frames. A frame whose link frame the
+  // bench disturbs is not checked, and any output is allowed after a damaged or
+  // disturbed frame until the next checked frame's Vsync Start.
+  task automatic map_frames(int disturbed);
+    int g;
+    bit loose;
+    frame_link.delete();
+    frame_checked.delete();
+    garbage_before.delete();
+    loose = 1'b0;
+    g = 0;
+    foreach (link_outcome[f]) begin
+      if (link_outcome[f] == DECODED) begin
+        frame_link.push_back(f);
+        frame_checked.push_back(f != disturbed);
+        garbage_before.push_back(loose);
+        loose = (f == disturbed);
+        g++;
+      end else if (link_outcome[f] == DAMAGED) begin
+        loose = 1'b1;
+      end
+    end
+    garbage_after_last = loose;
+    if (frame_first[0].size() != g || frame_first[1].size() != g)
+      fail($sformatf("case lists %0d and %0d expected frames for %0d decoded link frames",
+                     frame_first[0].size(), frame_first[1].size(), g));
+  endtask
+
+  // port monitors
+  int position[2];
+  int frame_index[2];
+  bit seeking[2];
+  bit port_failed[2];
+  int transfers[2];
+  realtime last_transfer;
+  int packet_word[2];
+  int frames_seen[2];
+  int line_in_frame[2];
+  int frame_word[2];
+  realtime line_start_time[2][$];
+  int line_start_frame[2][$];
+
+  bit ready_random = 1'b0;
+  int ready_percent = 85;
+  int low_cycles[2];
+  bit hold_low[2];
+  int window_after = 0;
+  int window_cycles = 0;
+  int window_frame[2];
+  int window_port = 0;
+  bit hold_after_first_line = 1'b0;
+
+  bit axis_armed = 1'b0;
+  bit pending[2];
+  dsi_word_t previous[2];
+  int core_reset_age = 0;
+  int core_release_age = 100;
+
+  function automatic bit link_frame_begun(int f);
+    return f < link_active_start.size() && link_position >= link_active_start[f];
+  endfunction
+
+  function automatic int link_next_start(int f);
+    return f + 1 < link_active_start.size() ? link_active_start[f + 1] : link_words.size() + 1;
+  endfunction
+
+  // A frame's Vsync Start must leave while its own frame is the newest on the link.
+  function automatic bit link_frame_current(int f);
+    return link_frame_begun(f) && link_position < link_next_start(f);
+  endfunction
+
+  function automatic void enter_frame(int p, bit skipped);
+    while (frame_index[p] < frame_link.size() && !frame_checked[frame_index[p]]) begin
+      frame_index[p]++;
+      skipped = 1'b1;
+    end
+    if (frame_index[p] < frame_link.size()) begin
+      position[p] = frame_first[p][frame_index[p]];
+      seeking[p] = skipped || garbage_before[frame_index[p]];
+    end else begin
+      position[p] = expected[p].size();
+      seeking[p] = 1'b0;
+      if (skipped)
+        garbage_after_last = 1'b1;
+    end
+  endfunction
+
+  function automatic void reset_monitor();
+    for (int p = 0; p < 2; p++) begin
+      frame_index[p] = 0;
+      port_failed[p] = 1'b0;
+      transfers[p] = 0;
+      packet_word[p] = 0;
+      frames_seen[p] = 0;
+      line_in_frame[p] = 0;
+      frame_word[p] = 0;
+      line_start_time[p].delete();
+      line_start_frame[p].delete();
+      low_cycles[p] = 0;
+      hold_low[p] = 1'b0;
+      window_frame[p] = -1;
+      enter_frame(p, 1'b0);
+    end
+    last_transfer = $realtime;
+  endfunction
+
+  function automatic bit port_complete(int p);
+    return port_failed[p] || (position[p] >= expected[p].size() && !seeking[p]);
+  endfunction
+
+  function automatic void compare_word(int p, dsi_word_t word);
+    dsi_word_t want;
+    logic [63:0] mask;
+    if (port_failed[p])
+      return;
+    if (position[p] >= expected[p].size()) begin
+      if (!garbage_after_last) begin
+        fail($sformatf("dsi%0d word %0d beyond the expected list: data %016h keep %02h last %0d",
+                       p, position[p], word.data, word.keep, word.last));
+        port_failed[p] = 1'b1;
+      end
+      return;
+    end
+    if (seeking[p]) begin
+      if (!(is_vsync(word) && link_frame_begun(frame_link[frame_index[p]])))
+        return;
+      seeking[p] = 1'b0;
+    end
+    want = expected[p][position[p]];
+    if (position[p] == frame_first[p][frame_index[p]] && !link_frame_current(frame_link[frame_index[p]])) begin
+      fail($sformatf("dsi%0d starts expected frame %0d at link word %0d, outside link frame %0d (words %0d to %0d)",
+                     p, frame_index[p], link_position, frame_link[frame_index[p]],
+                     link_active_start[frame_link[frame_index[p]]], link_next_start(frame_link[frame_index[p]])));
+      port_failed[p] = 1'b1;
+      return;
+    end
+    for (int b = 0; b < 8; b++)
+      mask[8 * b +: 8] = {8{want.keep[b]}};
+    if (word.keep !== want.keep || word.last !== want.last || (word.data & mask) !== (want.data & mask)) begin
+      fail($sformatf("dsi%0d word %0d (frame %0d, word %0d of the frame): expected %016h %02h %0d, got %016h %02h %0d",
+                     p, position[p], frame_index[p], position[p] - frame_first[p][frame_index[p]],
+                     want.data, want.keep, want.last, word.data, word.keep, word.last));
+      port_failed[p] = 1'b1;
+      return;
+    end
+    position[p]++;
+    if (frame_index[p] + 1 < frame_link.size() && position[p] == frame_first[p][frame_index[p] + 1]) begin
+      frame_index[p]++;
+      enter_frame(p, 1'b0);
+    end
+  endfunction
+
+  function automatic void take_transfer(int p, dsi_word_t word);
+    transfers[p]++;
+    last_transfer = $realtime;
+    if (packet_word[p] == 0) begin
+      if (is_short(word) && word.data[5:0] == TYPE_VSYNC) begin
+        frames_seen[p]++;
+        line_in_frame[p] = 0;
+        frame_word[p] = 0;
+      end
+      if (is_short(word) && word.data[5:0] == TYPE_HSYNC) begin
+        line_start_time[p].push_back($realtime);
+        line_start_frame[p].push_back(frames_seen[p] - 1);
+        line_in_frame[p]++;
+        if (hold_after_first_line && p == 0 && frames_seen[p] == 1)
+          hold_low[p] = 1'b1;
+      end
+    end
+    frame_word[p]++;
+    if (window_cycles > 0 && p == window_port && frame_word[p] == window_after && window_frame[p] != frames_seen[p]) begin
+      low_cycles[p] = window_cycles;
+      window_frame[p] = frames_seen[p];
+      $display("BENCH NOTE dsi%0d not ready for %0d cycles after word %0d of frame %0d", p, window_cycles,
+               window_after, frames_seen[p] - 1);
+    end
+    packet_word[p] = word.last ? 0 : packet_word[p] + 1;
+    compare_word(p, word);
+  endfunction
+
+  function automatic bit next_ready(int p);
+    if (low_cycles[p] > 0) begin
+      low_cycles[p]--;
+      return 1'b0;
+    end
+    if (hold_low[p])
+      return 1'b0;
+    if (ready_random)
+      return (next_random() % 100) < ready_percent;
+    return 1'b1;
+  endfunction
+
+  // AXI-Stream rules and the quiet outputs of a core in reset
+  task automatic watch_port(int p, logic valid, logic ready, dsi_word_t word, bit quiet);
+    if (quiet)
+      assert (!valid) else $error("dsi%0d valid while the core is in reset", p);
+    if (axis_armed && pending[p]) begin
+      assert (valid) else $error("dsi%0d dropped valid without a transfer", p);
+      assert (word == previous[p])
+        else $error("dsi%0d changed %016h %02h %0d to %016h %02h %0d while not ready", p,
+                    previous[p].data, previous[p].keep, previous[p].last, word.data, word.keep, word.last);
+    end
+    if (axis_armed && valid) begin
+      assert (word.keep != 8'h00 && (word.keep & 8'(word.keep + 8'd1)) == 8'h00)
+        else $error("dsi%0d keep %02h is not a run of low bytes", p, word.keep);
+      assert (word.last || word.keep == 8'hFF)
+        else $error("dsi%0d keep %02h on a word that is not last", p, word.keep);
+    end
+    pending[p] = axis_armed && valid && !ready;
+    previous[p] = word;
+    if (axis_armed && valid && ready)
+      take_transfer(p, word);
+  endtask
+
+  // Ready changes in the middle of a cycle, so the value driven here is the
+  // one the next rising edge samples beside the valid seen now.
+  initial begin : dsi_side
+    bit quiet;
+    forever begin
+      @(negedge core_clk);
+      dsi0_ready = next_ready(0);
+      dsi1_ready = next_ready(1);
+      if (!core_rst_n) begin
+        core_reset_age++;
+        core_release_age = 0;
+      end else begin
+        core_reset_age = 0;
+        core_release_age++;
+      end
+      quiet = (!core_rst_n && core_reset_age > 4) || (core_rst_n && core_release_age <= 2);
+      if (!core_rst_n || core_release_age <= 2) begin
+        pending[0] = 1'b0;
+        pending[1] = 1'b0;
+        packet_word[0] = 0;
+        packet_word[1] = 0;
+      end
+      watch_port(0, dsi0_valid, dsi0_ready, '{dsi0_data, dsi0_keep, dsi0_last}, quiet);
+      watch_port(1, dsi1_valid, dsi1_ready, '{dsi1_data, dsi1_keep, dsi1_last}, quiet);
+    end
+  end
+
+  // link driver, one word per link clock
+  task automatic play_link();
+    link_done = 1'b0;
+    foreach (link_words[i]) begin
+      @(posedge lnk_clk);
+      #(LINK_DRIVE);
+      lnk_sym = link_words[i];
+      link_position = i;
+    end
+    @(posedge lnk_clk);
+    #(LINK_DRIVE);
+    lnk_sym = '0;
+    link_position = link_words.size();
+    link_done = 1'b1;
+  endtask
+
+  // AHB-Lite master: address phase of one transfer beside the data phase of the
+  // one before, read data taken in the middle of its data phase
+  function automatic bus_op_t write_op(logic [11:0] address, logic [31:0] data);
+    return '{1'b1, address, data};
+  endfunction
+
+  function automatic bus_op_t read_op(logic [11:0] address);
+    return '{1'b0, address, 32'h0};
+  endfunction
+
+  task automatic bus_access(input bus_op_t ops[$], output logic [31:0] reads[$], input bit aligned = 1'b0);
+    reads = {};
+    if (!aligned) begin
+      @(posedge hclk);
+      #(BUS_DRIVE);
+    end
+    for (int k = 0; k <= ops.size(); k++) begin
+      if (k < ops.size()) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        hwrite = ops[k].write;
+        haddr = ops[k].address;
+        hsize = 3'b010;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+      end
+      if (k > 0 && ops[k - 1].write)
+        hwdata = ops[k - 1].data;
+      @(negedge hclk);
+      if (k > 0) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          fail($sformatf("AHB data phase at %03h: hreadyout %b hresp %b", ops[k - 1].address, hreadyout, hresp));
+        if (!ops[k - 1].write)
+          reads.push_back(hrdata);
+      end
+      if (k < ops.size()) begin
+        @(posedge hclk);
+        #(BUS_DRIVE);
+      end
+    end
+  endtask
+
+  task automatic bus_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] reads[$];
+    bus_access({write_op(address, data)}, reads);
+  endtask
+
+  task automatic bus_read(logic [11:0] address, output logic [31:0] data);
+    logic [31:0] reads[$];
+    bus_access({read_op(address)}, reads);
+    data = reads[0];
+  endtask
+
+  task automatic wait_bus_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] want, real limit_ns, string what);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      bus_read(REG_STATUS, status);
+      if ((status & mask) == want)
+        return;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("STATUS %08h after %0.0f ns waiting for %s", status, limit_ns, what));
+        return;
+      end
+      wait_bus_cycles(4);
+    end
+  endtask
+
+  // resets
+  task automatic reset_all();
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    core_rst_n = 1'b0;
+    lnk_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(RESET_HOLD);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    core_rst_n = 1'b1;
+    lnk_rst_n = 1'b1;
+    hresetn = 1'b1;
+    axis_armed = 1'b1;
+  endtask
+
+  // register programming before the stream
+  logic [31:0] dsi_config;
+
+  task automatic program_registers(logic [31:0] enable_mask);
+    logic [31:0] reads[$];
+    dsi_config = {26'd0, expected[1][0].data[7:6], 2'b00, expected[0][0].data[7:6]};
+    if (expected[0].size() == 0 || expected[1].size() == 0)
+      dsi_config = 32'h0;
+    bus_access({write_op(REG_IRQ_ENABLE, enable_mask), write_op(REG_DSI_CFG, dsi_config), read_op(REG_DSI_CFG),
+                write_op(REG_CTRL, 32'h3), read_op(REG_CTRL), read_op(REG_IRQ_ENABLE)}, reads);
+    check_value("DSI_CFG", reads[0], dsi_config, 32'h33);
+    check_value("CTRL", reads[1], 32'h3, 32'h3);
+    check_value("IRQ_ENABLE", reads[2], enable_mask, 32'hFF);
+  endtask
+
+  // final register checks of a case
+  task automatic check_end_registers(logic [31:0] events, logic [31:0] allowed, bit undisturbed);
+    logic [31:0] reads[$];
+    int decoded;
+    int refused;
+    decoded = 0;
+    refused = 0;
+    foreach (link_outcome[f]) begin
+      if (link_outcome[f] == DECODED)
+        decoded++;
+      if (link_outcome[f] == REFUSED)
+        refused++;
+    end
+
+    // the counters cross by snapshot, so only the second read is judged
+    bus_access({read_op(REG_FRAME_COUNT), read_op(REG_REFUSED_COUNT)}, reads);
+    wait_bus_cycles(20);
+    bus_access({read_op(REG_IRQ_STATUS), read_op(REG_STATUS), read_op(REG_FRAME_COUNT), read_op(REG_REFUSED_COUNT),
+                read_op(REG_PPS_PIC), read_op(REG_PPS_SLICE), read_op(REG_PPS_RATE)}, reads);
+    $display("BENCH NOTE IRQ_STATUS %08h STATUS %08h FRAME_COUNT %0d REFUSED_COUNT %0d PPS %08h %08h %08h",
+             reads[0], reads[1], reads[2], reads[3], reads[4], reads[5], reads[6]);
+    check_value("IRQ_STATUS", reads[0], events, EVENTS_ALL & ~allowed);
+    check_value("STATUS up bits", reads[1], 32'h3, 32'h3);
+    check_value("STATUS frame_active", reads[1], 32'h0, 32'h4);
+    if (decoded > 0) begin
+      check_value("STATUS pps_valid", reads[1], 32'h8, 32'h8);
+      check_value("PPS_PIC pic_width", reads[4], 32'd7680, 32'hFFFF);
+      check_value("PPS_SLICE slice_width", reads[5], 32'd1920, 32'hFFFF);
+      if (pps_lines > 0) begin
+        check_value("PPS_PIC pic_height", reads[4], pps_lines << 16, 32'hFFFF_0000);
+        check_value("PPS_SLICE slice_height", reads[5], pps_slice_height << 16, 32'hFFFF_0000);
+        check_value("PPS_RATE bits_per_pixel", reads[6], pps_bits_per_pixel, 32'h3FF);
+        check_value("PPS_RATE chunk_size", reads[6], pps_chunk_size << 16, 32'hFFFF_0000);
+      end
+    end
+    check_value("REFUSED_COUNT", reads[3], refused);
+    if (undisturbed && decoded == link_outcome.size())
+      check_value("FRAME_COUNT", reads[2], decoded);
+  endtask
+
+  // waits for the stream and both ports, then a quiet tail
+  task automatic finish_stream();
+    realtime limit;
+    limit = $realtime + (link_words.size() * LINK_PERIOD) + 200_000.0;
+    if (timeout_us > 0.0)
+      limit = $realtime + timeout_us * 1000.0;
+    forever begin
+      wait_bus_cycles(20);
+      if (link_done && port_complete(0) && port_complete(1))
+        break;
+      if (error_count >= error_limit)
+        break;
+      if ($realtime > limit || (link_done && $realtime - last_transfer > 60_000.0)) begin
+        fail($sformatf("stalled: link word %0d of %0d, dsi0 at word %0d of %0d (%0d transfers), dsi1 at word %0d of %0d (%0d transfers)",
+                       link_position, link_words.size(), position[0], expected[0].size(), transfers[0],
+                       position[1], expected[1].size(), transfers[1]));
+        break;
+      end
+    end
+    low_cycles[0] = 0;
+    low_cycles[1] = 0;
+    hold_low[0] = 1'b0;
+    hold_low[1] = 1'b0;
+    wait_bus_cycles(600);
+  endtask
+
+  // Throughput of both ports over whole lines of the first frame. The window
+  // runs from a line start to a later one inside one slice, after the first
+  // lines, because a new slice starts its rate model again.
+  task automatic report_throughput();
+    realtime starts[$];
+    int skip;
+    int height;
+    int first;
+    int final_line;
+    int best_first;
+    int best_final;
+    real rate;
+    real total;
+    skip = case_int("measure_skip_lines", 2);
+    height = pps_slice_height > 0 ? pps_slice_height : 1 << 20;
+    total = 0.0;
+    for (int p = 0; p < 2; p++) begin
+      starts.delete();
+      foreach (line_start_time[p][i])
+        if (line_start_frame[p][i] == 0)
+          starts.push_back(line_start_time[p][i]);
+      best_first = 0;
+      best_final = 0;
+      for (int slice = 0; slice * height < starts.size(); slice++) begin
+        first = slice * height > skip ? slice * height : skip;
+        final_line = (slice + 1) * height - 1 < starts.size() - 1 ? (slice + 1) * height - 1 : starts.size() - 1;
+        if (final_line - first >= best_final - best_first) begin
+          best_first = first;
+          best_final = final_line;
+        end
+      end
+      if (best_final <= best_first) begin
+        fail($sformatf("dsi%0d has %0d line starts, too few to measure", p, starts.size()));
+        return;
+      end
+      rate = (best_final - best_first) * 3840.0 / (starts[best_final] - starts[best_first]);
+      total += rate;
+      $display("BENCH NOTE dsi%0d lines %0d to %0d: %0.2f ns per line, %0.4f Gpix/s; lines %0d to %0d: %0.4f Gpix/s",
+               p, best_first, best_final, (starts[best_final] - starts[best_first]) / (best_final - best_first), rate,
+               skip, starts.size() - 1, (starts.size() - 1 - skip) * 3840.0 / (starts[starts.size() - 1] - starts[skip]));
+    end
+    $display("FIGURE gpix_per_s %0.4f", total);
+  endtask
+
+  // mid-point of a link frame's active lines
+  function automatic int middle_of(int f);
+    if (f >= link_active_start.size())
+      return link_words.size() / 2;
+    return (link_active_start[f] + link_active_end[f]) / 2;
+  endfunction
+
+  task automatic core_reset_in(int f);
+    logic [31:0] reads[$];
+    int point;
+    point = middle_of(f);
+    wait (link_position >= point);
+    bus_access({read_op(REG_FRAME_COUNT)}, reads);
+    check_value("FRAME_COUNT before the core reset", reads[0], f);
+    core_rst_n = 1'b0;
+    #(RESET_HOLD);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    core_rst_n = 1'b1;
+    bus_access({read_op(REG_STATUS), read_op(REG_FRAME_COUNT), write_op(REG_SCRATCH, 32'hC0DE_0001),
+                read_op(REG_SCRATCH)}, reads, 1'b1);
+    check_value("STATUS core_up, frame_active and pps_valid right after the core reset", reads[0], 32'h0, 32'hD);
+    check_value("FRAME_COUNT right after the core reset", reads[1], 32'h0);
+    check_value("SCRATCH right after the core reset", reads[2], 32'hC0DE_0001);
+    wait_status(32'h3, 32'h3, 5000.0, "core_up after the core reset");
+  endtask
+
+  task automatic link_reset_in(int f);
+    logic [31:0] reads[$];
+    int point;
+    point = middle_of(f);
+    wait (link_position >= point);
+    @(posedge lnk_clk);
+    #(LINK_DRIVE + 1.3);
+    lnk_rst_n = 1'b0;
+    #(RESET_HOLD);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    lnk_rst_n = 1'b1;
+    bus_access({read_op(REG_STATUS), read_op(REG_IRQ_STATUS), write_op(REG_SCRATCH, 32'hC0DE_0002),
+                read_op(REG_SCRATCH)}, reads, 1'b1);
+    check_value("STATUS link_up right after the link reset", reads[0], 32'h0, 32'h2);
+    check_value("IRQ_STATUS link events right after the link reset", reads[1], 32'h0, EVENTS_LINK);
+    check_value("SCRATCH right after the link reset", reads[2], 32'hC0DE_0002);
+    wait_status(32'h3, 32'h3, 5000.0, "link_up after the link reset");
+  endtask
+
+  // The bus reset is released on hclk and the first transfer's address phase
+  // goes out in the same cycle, as an AMBA master may do.
+  task automatic bus_reset_in(int f);
+    logic [31:0] reads[$];
+    int point;
+    point = middle_of(f);
+    wait (link_position >= point);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    hresetn = 1'b0;
+    #(RESET_HOLD);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    hresetn = 1'b1;
+    bus_access({write_op(REG_CTRL, 32'h3), read_op(REG_CTRL), read_op(REG_DSI_CFG), write_op(REG_DSI_CFG, dsi_config),
+                read_op(REG_DSI_CFG), read_op(REG_SCRATCH), write_op(REG_IRQ_ENABLE, EVENTS_ALL)}, reads, 1'b1);
+    check_value("CTRL in the first cycle after the bus reset", reads[0], 32'h3, 32'h3);
+    check_value("DSI_CFG reset value", reads[1], 32'h0, 32'h33);
+    check_value("DSI_CFG after the bus reset", reads[2], dsi_config, 32'h33);
+  endtask
+
+  // port 0 held not ready from its first line until the frame has left the link
+  task automatic overflow_in(int f);
+    logic [31:0] reads[$];
+    int point;
+    hold_after_first_line = 1'b1;
+    point = link_active_end[f];
+    wait (link_position >= point);
+    hold_low[0] = 1'b0;
+    hold_after_first_line = 1'b0;
+    wait_bus_cycles(4);
+    bus_access({read_op(REG_IRQ_STATUS)}, reads);
+    $display("BENCH NOTE IRQ_STATUS %08h irq %b after the overflow", reads[0], irq);
+    check_value("IRQ_STATUS fifo_overflow after ready held low", reads[0], EVENT_FIFO_OVERFLOW, EVENT_FIFO_OVERFLOW);
+    if (irq !== 1'b1)
+      fail("irq low with fifo_overflow set and enabled");
+    point = f + 1 < link_active_start.size() ? link_active_start[f + 1] : link_words.size();
+    wait (link_position >= point);
+    bus_access({write_op(REG_IRQ_STATUS, EVENTS_ALL), read_op(REG_IRQ_STATUS)}, reads);
+    check_value("IRQ_STATUS read right after its clear", reads[0], 32'h0, EVENTS_ALL);
+    wait_bus_cycles(4);
+    if (irq !== 1'b0)
+      fail("irq still high after IRQ_STATUS was cleared");
+    bus_access({read_op(REG_IRQ_STATUS)}, reads);
+    check_value("IRQ_STATUS after the clear has crossed", reads[0], 32'h0, EVENTS_ALL);
+  endtask
+
+  // register map
+  task automatic register_map_test();
+    logic [11:0] writable[4];
+    logic [31:0] masks[4];
+    logic [31:0] reads[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [11:0] unmapped[5];
+
+    bus_access({read_op(REG_ID), read_op(REG_CTRL), read_op(REG_DSI_CFG), read_op(REG_IRQ_STATUS)}, reads);
+    check_value("ID", reads[0], ID_VALUE);
+    check_value("CTRL reset value", reads[1], 32'h0, 32'h3);
+    check_value("DSI_CFG reset value", reads[2], 32'h0, 32'h33);
+    check_value("IRQ_STATUS after reset", reads[3], 32'h0, EVENTS_ALL);
+
+    writable = '{REG_CTRL, REG_DSI_CFG, REG_IRQ_ENABLE, REG_SCRATCH};
+    masks = '{32'h3, 32'h33, 32'hFF, 32'hFFFF_FFFF};
+    for (int pass = 0; pass < 3; pass++) begin
+      foreach (writable[r]) begin
+        first = next_random();
+        second = ~first;
+        bus_access({write_op(writable[r], first), read_op(writable[r]), write_op(writable[r], second),
+                    write_op(writable[r], first), read_op(writable[r]), read_op(writable[r])}, reads);
+        check_value($sformatf("register %03h read right after its write", writable[r]), reads[0], first, masks[r]);
+        check_value($sformatf("register %03h read right after two writes", writable[r]), reads[1], first, masks[r]);
+        check_value($sformatf("register %03h read again", writable[r]), reads[2], first, masks[r]);
+      end
+    end
+
+    // a read right after a write elsewhere returns its own register
+    bus_access({write_op(REG_SCRATCH, 32'hA5A5_0F0F), write_op(REG_DSI_CFG, 32'h21), read_op(REG_SCRATCH),
+                write_op(REG_IRQ_ENABLE, 32'h5A), read_op(REG_DSI_CFG), read_op(REG_IRQ_ENABLE)}, reads);
+    check_value("SCRATCH read after a DSI_CFG write", reads[0], 32'hA5A5_0F0F);
+    check_value("DSI_CFG read after an IRQ_ENABLE write", reads[1], 32'h21, 32'h33);
+    check_value("IRQ_ENABLE", reads[2], 32'h5A, 32'hFF);
+
+    // read-only and unmapped addresses
+    unmapped = '{12'h01C, 12'h028, 12'h03C, 12'h400, 12'hFFC};
+    bus_access({write_op(REG_ID, 32'h0), read_op(REG_ID), write_op(REG_FRAME_COUNT, 32'h55), read_op(REG_FRAME_COUNT)}, reads);
+    check_value("ID after a write", reads[0], ID_VALUE);
+    check_value("FRAME_COUNT after a write", reads[1], 32'h0);
+    foreach (unmapped[u]) begin
+      bus_access({write_op(unmapped[u], 32'hFFFF_FFFF), read_op(unmapped[u]), read_op(REG_SCRATCH)}, reads);
+      check_value($sformatf("unmapped %03h", unmapped[u]), reads[0], 32'h0);
+      check_value($sformatf("SCRATCH after a write to %03h", unmapped[u]), reads[1], 32'hA5A5_0F0F);
+    end
+
+    // idle and unselected transfers write nothing
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    hsel = 1'b1;
+    htrans = 2'b00;
+    hwrite = 1'b1;
+    haddr = REG_SCRATCH;
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    hwdata = 32'h1111_1111;
+    hsel = 1'b0;
+    htrans = 2'b10;
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    hwdata = 32'h2222_2222;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    bus_access({read_op(REG_SCRATCH)}, reads);
+    check_value("SCRATCH after idle and unselected writes", reads[0], 32'hA5A5_0F0F);
+  endtask
+
+  // W1C and irq on the events that the case raises
+  task automatic event_test(logic [31:0] events);
+    logic [31:0] reads[$];
+    logic [31:0] bit_mask;
+    if (events == 0) begin
+      fail("the case names no event for the interrupt checks");
+      return;
+    end
+    bit_mask = events & -events;
+    bus_access({read_op(REG_IRQ_STATUS), write_op(REG_IRQ_ENABLE, 32'h0)}, reads);
+    check_value("IRQ_STATUS with the case's events", reads[0], events, EVENTS_ALL);
+    wait_bus_cycles(4);
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_ENABLE clear");
+    bus_write(REG_IRQ_ENABLE, bit_mask);
+    wait_bus_cycles(4);
+    if (irq !== 1'b1)
+      fail($sformatf("irq low with IRQ_STATUS %08h and IRQ_ENABLE %08h", events, bit_mask));
+    bus_access({write_op(REG_IRQ_STATUS, ~events & EVENTS_ALL), read_op(REG_IRQ_STATUS),
+                write_op(REG_IRQ_STATUS, bit_mask), read_op(REG_IRQ_STATUS)}, reads);
+    check_value("IRQ_STATUS after a clear of unset bits", reads[0], events, EVENTS_ALL);
+    check_value("IRQ_STATUS read right after a clear", reads[1], events & ~bit_mask, EVENTS_ALL);
+    wait_bus_cycles(4);
+    if (irq !== 1'b0)
+      fail("irq still high after its only enabled event was cleared");
+    wait_bus_cycles(40);
+    bus_access({read_op(REG_IRQ_STATUS), write_op(REG_IRQ_STATUS, EVENTS_ALL), read_op(REG_IRQ_STATUS)}, reads);
+    check_value("IRQ_STATUS once the clear has crossed", reads[0], events & ~bit_mask, EVENTS_ALL);
+    check_value("IRQ_STATUS after clearing all", reads[1], 32'h0, EVENTS_ALL);
+    wait_bus_cycles(40);
+    bus_access({read_op(REG_IRQ_STATUS)}, reads);
+    check_value("IRQ_STATUS some time after clearing all", reads[0], 32'h0, EVENTS_ALL);
+  endtask
+
+  // A run's case is one or more case folders joined with ':', whose streams
+  // are played back to back with no reset between them.
+  task automatic load_case(string item);
+    string part;
+    string folder;
+    int start;
+    link_words.delete();
+    expected[0].delete();
+    expected[1].delete();
+    link_outcome.delete();
+    want_events = 0;
+    allowed_events = 0;
+    pps_lines = 0;
+    window_cycles = 0;
+    start = 0;
+    for (int i = 0; i <= item.len(); i++) begin
+      if (i == item.len() || item[i] == ":") begin
+        part = item.substr(start, i - 1);
+        start = i + 1;
+        folder = {case_root, "/", part, "/"};
+        read_case_keys({folder, "case.txt"});
+        read_link({folder, "lnk_sym.hex"});
+        read_expected(0, {folder, "dsi0.hex"});
+        read_expected(1, {folder, "dsi1.hex"});
+        read_outcomes();
+        if (case_keys.exists("ready_low_after_dsi0_words") && window_cycles == 0) begin
+          window_port = 0;
+          window_after = case_int("ready_low_after_dsi0_words", 0);
+          window_cycles = case_int("ready_low_budget", case_int("model_ready_low_no_loss", 0));
+        end
+      end
+    end
+    find_link_frames();
+    find_expected_frames();
+    if (link_outcome.size() != link_active_start.size())
+      fail($sformatf("case %s: %0d frames described, %0d found on the link", item, link_outcome.size(), link_active_start.size()));
+    $display("BENCH NOTE case %s: %0d link words, %0d link frames, %0d and %0d expected words", item,
+             link_words.size(), link_active_start.size(), expected[0].size(), expected[1].size());
+  endtask
+
+  // one case through the bench
+  task automatic run_case(string item);
+    int disturbed;
+    load_case(item);
+
+    disturbed = -1;
+    case (test_name)
+      "core_reset", "link_reset", "bus_reset": disturbed = link_active_start.size() > 2 ? 1 : 0;
+      "overflow": disturbed = 0;
+      default: ;
+    endcase
+    map_frames(disturbed);
+    if (test_name != "flat")
+      window_cycles = 0;
+    else if (window_cycles == 0)
+      fail("the case gives no ready-low budget");
+
+    reset_all();
+    reset_monitor();
+    wait_status(32'h3, 32'h3, 5000.0, "core_up and link_up after reset");
+    if (test_name == "regs")
+      register_map_test();
+    program_registers(test_name == "regs" ? 32'h0 : EVENTS_ALL);
+    wait_bus_cycles(40);
+
+    link_done = 1'b0;
+    fork
+      play_link();
+    join_none
+    case (test_name)
+      "core_reset": core_reset_in(disturbed);
+      "link_reset": link_reset_in(disturbed);
+      "bus_reset": bus_reset_in(disturbed);
+      "overflow": overflow_in(disturbed);
+      default: ;
+    endcase
+    finish_stream();
+    wait (link_done);
+
+    // A frame cut by a reset may end as a mismatch or an abort, never as a refusal.
+    case (test_name)
+      "core_reset", "link_reset", "bus_reset": allowed_events |= EVENTS_ABANDON;
+      "overflow": allowed_events = 32'h0;
+      default: ;
+    endcase
+    check_end_registers(want_events, allowed_events, disturbed < 0);
+    if (test_name == "workload")
+      report_throughput();
+    if (test_name == "regs")
+      event_test(want_events);
+  endtask
+
+  initial begin : main
+    string name;
+    int seed;
+    int start;
+    realtime started;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_list));
+    void'($value$plusargs("case_root=%s", case_root));
+    void'($value$plusargs("ready_pct=%d", ready_percent));
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h9E37_79B9 ^ seed;
+    ready_random = $test$plusargs("ready_random");
+    started = $realtime;
+
+    start = 0;
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i == case_list.len() || case_list[i] == ",") begin
+        if (i > start) begin
+          name = case_list.substr(start, i - 1);
+          run_case(name);
+          if (error_count >= error_limit)
+            break;
+        end
+        start = i + 1;
+      end
+    end
+
+    $display("BENCH NOTE %s done at %0.1f us", test_name, ($realtime - started) / 1000.0);
+    if (error_count > 0)
+      $display("BENCH FAIL %0d errors", error_count);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  // absolute watchdog
+  initial begin : watchdog
+    real limit_us;
+    limit_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    repeat ($rtoi(limit_us)) #1000.0;
+    $display("BENCH ERROR watchdog at %0.1f us", limit_us);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
