@@ -26,7 +26,7 @@ module pixel_output #(
       return value[7:0];
   endfunction
 
-  // colour conversion, one register stage
+  // color conversion, one register stage
   logic signed [10:0] co;
   logic signed [10:0] cg;
   logic signed [10:0] temp;

@@ -54,49 +54,49 @@ module pixel_reconstruct (
   endfunction
 
   // preparation stage inputs
-  logic        prep_valid;
-  logic        prep_line_start;
-  logic        prep_first_line;
-  logic        prep_history;
-  logic [4:0]  prep_index;
-  logic [3:0]  prep_distance;
-  logic [2:0]  prep_midpoint;
-  logic [26:0] prep_residual;
-  logic [3:0]  prep_qlevel [3];
-  logic [25:0] prep_above_center;
-  logic [25:0] prep_above_left;
-  logic [25:0] prep_filter_center;
-  logic [25:0] prep_filter_left;
-  logic [25:0] prep_history_above;
+  logic        prepare_valid;
+  logic        prepare_line_start;
+  logic        prepare_first_line;
+  logic        prepare_history;
+  logic [4:0]  prepare_index;
+  logic [3:0]  prepare_distance;
+  logic [2:0]  prepare_midpoint;
+  logic [26:0] prepare_residual;
+  logic [3:0]  prepare_qlevel [3];
+  logic [25:0] prepare_above_center;
+  logic [25:0] prepare_above_left;
+  logic [25:0] prepare_filter_center;
+  logic [25:0] prepare_filter_left;
+  logic [25:0] prepare_history_above;
 
   always_ff @(posedge clk)
     if (!rst_n || clear)
-      prep_valid <= 1'b0;
+      prepare_valid <= 1'b0;
     else if (advance)
-      prep_valid <= in_valid;
+      prepare_valid <= in_valid;
 
   always_ff @(posedge clk)
     if (advance) begin
-      prep_line_start <= in_line_start;
-      prep_first_line <= in_first_line;
-      prep_history <= in_history;
-      prep_index <= in_index;
-      prep_distance <= in_distance;
-      prep_midpoint <= in_midpoint;
-      prep_residual <= in_residual;
-      prep_qlevel[0] <= in_qlevel_y;
-      prep_qlevel[1] <= in_qlevel_chroma;
-      prep_qlevel[2] <= in_qlevel_chroma;
-      prep_above_center <= in_above_center;
-      prep_above_left <= in_above_left;
-      prep_filter_center <= in_filter_center;
-      prep_filter_left <= in_filter_left;
-      prep_history_above <= in_history_above;
+      prepare_line_start <= in_line_start;
+      prepare_first_line <= in_first_line;
+      prepare_history <= in_history;
+      prepare_index <= in_index;
+      prepare_distance <= in_distance;
+      prepare_midpoint <= in_midpoint;
+      prepare_residual <= in_residual;
+      prepare_qlevel[0] <= in_qlevel_y;
+      prepare_qlevel[1] <= in_qlevel_chroma;
+      prepare_qlevel[2] <= in_qlevel_chroma;
+      prepare_above_center <= in_above_center;
+      prepare_above_left <= in_above_left;
+      prepare_filter_center <= in_filter_center;
+      prepare_filter_left <= in_filter_left;
+      prepare_history_above <= in_history_above;
     end
 
-  // recent reconstructed pixels: recon is R[x-1] in the loop, earlier ones feed block prediction
+  // recent reconstructed pixels: reconstructed is R[x-1] in the loop, earlier ones feed block prediction
   logic        loop_valid;
-  logic [25:0] recon;
+  logic [25:0] reconstructed;
   logic [25:0] recent [8];
 
   // preparation
@@ -110,8 +110,8 @@ module pixel_reconstruct (
 
   select_t            next_select;
   logic [8:0]         next_prepared [3];
-  logic signed [11:0] next_dequant [3];
-  logic signed [11:0] next_slope_dequant [3];
+  logic signed [11:0] next_dequantized [3];
+  logic signed [11:0] next_slope_dequantized [3];
   logic [8:0]         next_blend [3];
   logic [8:0]         next_blend_left [3];
   logic [8:0]         next_blend_sum [3];
@@ -122,22 +122,22 @@ module pixel_reconstruct (
     logic [25:0] source;
     source = recent[0];
     for (int v = 0; v < 8; v++)
-      if (prep_distance == 4'(v + 3))
+      if (prepare_distance == 4'(v + 3))
         source = recent[v];
 
     next_error = 1'b0;
-    if (prep_history) begin
-      if (prep_index == 5'd0) begin
+    if (prepare_history) begin
+      if (prepare_index == 5'd0) begin
         next_select = SELECT_LEFT;
-        next_error = prep_line_start;
-      end else if (!prep_first_line && prep_index >= 5'd25) begin
+        next_error = prepare_line_start;
+      end else if (!prepare_first_line && prepare_index >= 5'd25) begin
         next_select = SELECT_PREPARED;
       end else begin
         next_select = SELECT_LIST;
       end
-    end else if (prep_first_line) begin
-      next_select = prep_line_start ? SELECT_PREPARED : SELECT_LEFT_ADD;
-    end else if (prep_distance != 4'd0 || prep_line_start) begin
+    end else if (prepare_first_line) begin
+      next_select = prepare_line_start ? SELECT_PREPARED : SELECT_LEFT_ADD;
+    end else if (prepare_distance != 4'd0 || prepare_line_start) begin
       next_select = SELECT_PREPARED;
     end else begin
       next_select = SELECT_MEDIAN;
@@ -152,18 +152,18 @@ module pixel_reconstruct (
       logic signed [11:0] blend_left;
       logic signed [11:0] midpoint;
       logic signed [11:0] base;
-      residual = 12'($signed(prep_residual[9*c +: 9]));
-      next_dequant[c] = residual <<< prep_qlevel[c];
-      half = 12'sd1 <<< prep_qlevel[c] >>> 1;
-      above = $signed({3'd0, component(prep_above_center, c)});
-      above_left = $signed({3'd0, component(prep_above_left, c)});
-      blend = $signed({3'd0, component(prep_filter_center, c)}) - above;
+      residual = 12'($signed(prepare_residual[9*c +: 9]));
+      next_dequantized[c] = residual <<< prepare_qlevel[c];
+      half = 12'sd1 <<< prepare_qlevel[c] >>> 1;
+      above = $signed({3'd0, component(prepare_above_center, c)});
+      above_left = $signed({3'd0, component(prepare_above_left, c)});
+      blend = $signed({3'd0, component(prepare_filter_center, c)}) - above;
       if (blend < -half)
         blend = -half;
       if (blend > half)
         blend = half;
       blend = above + blend;
-      blend_left = $signed({3'd0, component(prep_filter_left, c)}) - above_left;
+      blend_left = $signed({3'd0, component(prepare_filter_left, c)}) - above_left;
       if (blend_left < -half)
         blend_left = -half;
       if (blend_left > half)
@@ -171,20 +171,20 @@ module pixel_reconstruct (
       blend_left = above_left + blend_left;
       next_blend[c] = blend[8:0];
       next_blend_left[c] = blend_left[8:0];
-      next_blend_sum[c] = clamp_sample(blend + next_dequant[c], c);
-      next_slope_dequant[c] = blend - blend_left + next_dequant[c];
+      next_blend_sum[c] = clamp_sample(blend + next_dequantized[c], c);
+      next_slope_dequantized[c] = blend - blend_left + next_dequantized[c];
       next_slope_sign[c] = {blend < blend_left, blend > blend_left};
       midpoint = (c == 0) ? 12'sd128 : 12'sd256;
 
-      if (prep_midpoint[c] || (prep_first_line && prep_line_start))
+      if (prepare_midpoint[c] || (prepare_first_line && prepare_line_start))
         base = midpoint;
-      else if (prep_distance != 4'd0)
+      else if (prepare_distance != 4'd0)
         base = $signed({3'd0, component(source, c)});
       else
         base = blend;
-      next_prepared[c] = clamp_sample(base + next_dequant[c], c);
-      if (prep_history)
-        next_prepared[c] = component(prep_history_above, c);
+      next_prepared[c] = clamp_sample(base + next_dequantized[c], c);
+      if (prepare_history)
+        next_prepared[c] = component(prepare_history_above, c);
     end
   end
 
@@ -192,8 +192,8 @@ module pixel_reconstruct (
   select_t            loop_select;
   logic [2:0]         loop_midpoint;
   logic [8:0]         loop_prepared [3];
-  logic signed [11:0] loop_dequant [3];
-  logic signed [11:0] loop_slope_dequant [3];
+  logic signed [11:0] loop_dequantized [3];
+  logic signed [11:0] loop_slope_dequantized [3];
   logic [8:0]         loop_blend [3];
   logic [8:0]         loop_blend_left [3];
   logic [8:0]         loop_blend_sum [3];
@@ -202,28 +202,28 @@ module pixel_reconstruct (
   logic               loop_line_start;
   logic [4:0]         loop_index;
 
-  logic               work_valid;
+  logic               loop_busy;
 
   always_ff @(posedge clk)
     if (!rst_n || clear)
-      work_valid <= 1'b0;
+      loop_busy <= 1'b0;
     else if (advance)
-      work_valid <= prep_valid;
+      loop_busy <= prepare_valid;
 
   always_ff @(posedge clk)
     if (advance) begin
       loop_select <= next_select;
-      loop_midpoint <= prep_midpoint;
+      loop_midpoint <= prepare_midpoint;
       loop_prepared <= next_prepared;
-      loop_dequant <= next_dequant;
-      loop_slope_dequant <= next_slope_dequant;
+      loop_dequantized <= next_dequantized;
+      loop_slope_dequantized <= next_slope_dequantized;
       loop_blend <= next_blend;
       loop_blend_left <= next_blend_left;
       loop_blend_sum <= next_blend_sum;
       loop_slope_sign <= next_slope_sign;
-      loop_error <= prep_valid && next_error;
-      loop_line_start <= prep_line_start;
-      loop_index <= prep_index;
+      loop_error <= prepare_valid && next_error;
+      loop_line_start <= prepare_line_start;
+      loop_index <= prepare_index;
     end
 
   // history list beside the loop
@@ -234,9 +234,9 @@ module pixel_reconstruct (
     .clk         (clk),
     .advance     (advance),
     .clear       (!rst_n || clear),
-    .step        (work_valid),
+    .step        (loop_busy),
     .line_start  (loop_line_start),
-    .left_pixel  (recon),
+    .left_pixel  (reconstructed),
     .index       (loop_index),
     .entry       (list_entry),
     .entry_valid (list_valid)
@@ -256,12 +256,12 @@ module pixel_reconstruct (
       logic [8:0] left_sum;
       logic [8:0] gradient_sum;
       logic [8:0] median_sum;
-      left = component(recon, c);
+      left = component(reconstructed, c);
       left_below = left < loop_blend[c];
       median_low = loop_slope_sign[c][1] && (left < loop_blend_left[c]);
       median_high = loop_slope_sign[c][0] && (left > loop_blend_left[c]);
-      left_sum = clamp_sample($signed({3'd0, left}) + loop_dequant[c], c);
-      gradient_sum = clamp_sample($signed({3'd0, left}) + loop_slope_dequant[c], c);
+      left_sum = clamp_sample($signed({3'd0, left}) + loop_dequantized[c], c);
+      gradient_sum = clamp_sample($signed({3'd0, left}) + loop_slope_dequantized[c], c);
       if (median_low)
         median_sum = left_below ? left_sum : loop_blend_sum[c];
       else if (median_high)
@@ -282,22 +282,22 @@ module pixel_reconstruct (
       loop_valid <= 1'b0;
       decode_error <= 1'b0;
     end else if (advance) begin
-      loop_valid <= work_valid;
-      decode_error <= work_valid && (loop_error
+      loop_valid <= loop_busy;
+      decode_error <= loop_busy && (loop_error
                                      || (loop_select == SELECT_LIST && (!list_valid || loop_line_start)));
     end else begin
       decode_error <= 1'b0;
     end
 
   always_ff @(posedge clk)
-    if (advance && work_valid) begin
-      recon <= pack(loop_result[0], loop_result[1], loop_result[2]);
-      recent[0] <= recon;
+    if (advance && loop_busy) begin
+      reconstructed <= pack(loop_result[0], loop_result[1], loop_result[2]);
+      recent[0] <= reconstructed;
       for (int v = 1; v < 8; v++)
         recent[v] <= recent[v-1];
     end
 
   assign out_valid = loop_valid;
-  assign out_pixel = recon;
+  assign out_pixel = reconstructed;
 
 endmodule

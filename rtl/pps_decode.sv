@@ -107,6 +107,45 @@ module pps_decode
     endcase
   endfunction
 
+  // rate control terms for the engines. The model fullness is kept less one, so that a threshold test in the
+  // engine looks only at the bits above 2^17.
+  logic signed [29:0] model_initial_q;
+  logic signed [29:0] model_step_first_q;
+  logic signed [29:0] model_step_other_q;
+  logic signed [7:0]  target_base_first_q;
+  logic signed [7:0]  target_base_other_q;
+  logic [3:0]         initial_range_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      model_initial_q <= '0;
+      model_step_first_q <= '0;
+      model_step_other_q <= '0;
+      target_base_first_q <= '0;
+      target_base_other_q <= '0;
+      initial_range_q <= '0;
+    end else begin
+      logic signed [29:0] bpg_bits;
+      logic signed [29:0] first_term;
+      logic signed [29:0] other_term;
+      logic signed [29:0] offset;
+      logic [3:0]         count;
+      bpg_bits = 30'sd384 * $signed({20'd0, field_bits_per_pixel});
+      first_term = $signed({14'd0, field_first_line_bpg_offset, 11'd0});
+      other_term = -$signed({14'd0, field_nfl_bpg_offset});
+      offset = $signed({14'd0, field_slice_bpg_offset});
+      model_initial_q <= $signed({3'd0, field_initial_offset, 11'd0}) - 30'sd1;
+      model_step_first_q <= offset - bpg_bits - first_term;
+      model_step_other_q <= offset - bpg_bits - other_term;
+      target_base_first_q <= 8'((bpg_bits + first_term - offset) >>> 11);
+      target_base_other_q <= 8'((bpg_bits + other_term - offset) >>> 11);
+      count = 0;
+      for (int i = 0; i < CFG_RC_BUF_THRESH_COUNT; i++)
+        if ({2'd0, field_initial_offset} > {4'd0, field_rc_buf_thresh[i*CFG_RC_BUF_THRESH_WIDTH +: 8], 6'd0})
+          count = count + 4'd1;
+      initial_range_q <= count;
+    end
+
   // stage 1: products and plain checks
   logic [26:0] delay_bits_q;
   logic [19:0] xmit_bits_q;
@@ -227,18 +266,20 @@ module pps_decode
       cfg[CFG_CHUNK_SIZE_LSB +: CFG_CHUNK_SIZE_WIDTH] <= field_chunk_size;
       cfg[CFG_INITIAL_XMIT_DELAY_LSB +: CFG_INITIAL_XMIT_DELAY_WIDTH] <= field_initial_xmit_delay;
       cfg[CFG_INITIAL_DEC_DELAY_LSB +: CFG_INITIAL_DEC_DELAY_WIDTH] <= field_initial_dec_delay;
-      cfg[CFG_FIRST_LINE_BPG_OFFSET_LSB +: CFG_FIRST_LINE_BPG_OFFSET_WIDTH] <= field_first_line_bpg_offset;
-      cfg[CFG_NFL_BPG_OFFSET_LSB +: CFG_NFL_BPG_OFFSET_WIDTH] <= field_nfl_bpg_offset;
-      cfg[CFG_SLICE_BPG_OFFSET_LSB +: CFG_SLICE_BPG_OFFSET_WIDTH] <= field_slice_bpg_offset;
-      cfg[CFG_INITIAL_OFFSET_LSB +: CFG_INITIAL_OFFSET_WIDTH] <= field_initial_offset;
-      cfg[CFG_FLATNESS_MIN_QP_LSB +: CFG_FLATNESS_QP_WIDTH] <= field_flatness_min_qp;
-      cfg[CFG_FLATNESS_MAX_QP_LSB +: CFG_FLATNESS_QP_WIDTH] <= field_flatness_max_qp;
-      cfg[CFG_RC_QUANT_INCR_LIMIT0_LSB +: CFG_RC_QUANT_INCR_LIMIT_WIDTH] <= field_rc_quant_incr_limit0;
-      cfg[CFG_RC_QUANT_INCR_LIMIT1_LSB +: CFG_RC_QUANT_INCR_LIMIT_WIDTH] <= field_rc_quant_incr_limit1;
-      cfg[CFG_RC_TGT_OFFSET_HI_LSB +: CFG_RC_TGT_OFFSET_WIDTH] <= field_rc_tgt_offset_hi;
-      cfg[CFG_RC_TGT_OFFSET_LO_LSB +: CFG_RC_TGT_OFFSET_WIDTH] <= field_rc_tgt_offset_lo;
+      cfg[CFG_FLATNESS_MIN_QP_LSB +: CFG_FLATNESS_MIN_QP_WIDTH] <= field_flatness_min_qp;
+      cfg[CFG_FLATNESS_MAX_QP_LSB +: CFG_FLATNESS_MAX_QP_WIDTH] <= field_flatness_max_qp;
+      cfg[CFG_RC_QUANT_INCR_LIMIT0_LSB +: CFG_RC_QUANT_INCR_LIMIT0_WIDTH] <= field_rc_quant_incr_limit0;
+      cfg[CFG_RC_QUANT_INCR_LIMIT1_LSB +: CFG_RC_QUANT_INCR_LIMIT1_WIDTH] <= field_rc_quant_incr_limit1;
+      cfg[CFG_RC_TGT_OFFSET_HI_LSB +: CFG_RC_TGT_OFFSET_HI_WIDTH] <= field_rc_tgt_offset_hi;
+      cfg[CFG_RC_TGT_OFFSET_LO_LSB +: CFG_RC_TGT_OFFSET_LO_WIDTH] <= field_rc_tgt_offset_lo;
       cfg[CFG_RC_BUF_THRESH_LSB +: CFG_RC_BUF_THRESH_COUNT*CFG_RC_BUF_THRESH_WIDTH] <= field_rc_buf_thresh;
       cfg[CFG_RC_RANGE_LSB +: CFG_RC_RANGE_COUNT*CFG_RC_RANGE_WIDTH] <= field_rc_range;
+      cfg[CFG_MODEL_INITIAL_LSB +: CFG_MODEL_INITIAL_WIDTH] <= model_initial_q;
+      cfg[CFG_MODEL_STEP_FIRST_LSB +: CFG_MODEL_STEP_FIRST_WIDTH] <= model_step_first_q;
+      cfg[CFG_MODEL_STEP_OTHER_LSB +: CFG_MODEL_STEP_OTHER_WIDTH] <= model_step_other_q;
+      cfg[CFG_TARGET_BASE_FIRST_LSB +: CFG_TARGET_BASE_FIRST_WIDTH] <= target_base_first_q;
+      cfg[CFG_TARGET_BASE_OTHER_LSB +: CFG_TARGET_BASE_OTHER_WIDTH] <= target_base_other_q;
+      cfg[CFG_INITIAL_RANGE_LSB +: CFG_INITIAL_RANGE_WIDTH] <= initial_range_q;
     end
 
 endmodule

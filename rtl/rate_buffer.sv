@@ -183,6 +183,7 @@ module rate_buffer (
   logic [15:0] fetch_line;
   logic        fetch_exhausted;
   logic [15:0] available;
+  logic        unit_ready;
   logic        small_read;
   logic        small_read_q;
   logic        extension_read_q;
@@ -192,7 +193,9 @@ module rate_buffer (
   logic         line_valid;
   logic        jump;
 
+  // right after a jump the fetch pointer can be up to two units ahead of what is stored
   assign available = stored_total - fetched_total;
+  assign unit_ready = !available[15] && (available != 16'd0);
   assign fetch_exhausted = (fetch_line == slice_height);
 
   // small SRAM port: a fetch wins over a held write
@@ -235,9 +238,9 @@ module rate_buffer (
   assign window_room = (window_bytes + (small_read_q ? 6'd8 : 6'd0)) <= 6'd24;
 
   assign fetch_want = (read_state == READ_ACTIVE) && window_room && !jump;
-  assign small_read = fetch_want && !fetch_exhausted && (available != 16'd0) && fetch_small;
+  assign small_read = fetch_want && !fetch_exhausted && unit_ready && fetch_small;
   assign fetch_push_now = fetch_want && !small_read_q && (fetch_exhausted
-                          || ((available != 16'd0) && !fetch_small && (fetch_in_staging || fetch_in_line)));
+                          || (unit_ready && !fetch_small && (fetch_in_staging || fetch_in_line)));
   assign fetch_push_data = fetch_exhausted ? 64'd0
                            : fetch_in_staging ? staging_data[64*fetch_lane +: 64]
                            : line_view[64*fetch_lane +: 64];
@@ -245,7 +248,7 @@ module rate_buffer (
 
   // extension reads go out as a request and come back the cycle after the grant
   logic extension_read_want;
-  assign extension_read_want = fetch_want && !fetch_exhausted && (available != 16'd0) && !fetch_small
+  assign extension_read_want = fetch_want && !fetch_exhausted && unit_ready && !fetch_small
                                && !fetch_in_staging && !fetch_in_line;
 
   assign small_ce = small_read || hold_small;
@@ -393,6 +396,10 @@ module rate_buffer (
   assign window_push = small_read_q || fetch_push_now;
   assign window_push_data = small_read_q ? small_rdata : fetch_push_data;
 
+  // the unit is turned so that each window byte picks its byte from a fixed lane
+  logic [63:0] push_rotated;
+  assign push_rotated = {window_push_data, window_push_data} >> (64 - 8 * window_after_pop[2:0]);
+
   function automatic logic [2:0] words_in(input logic [5:0] bytes);
     return (bytes >= 6'd18) ? 3'd3 : (bytes >= 6'd12) ? 3'd2 : (bytes >= 6'd6) ? 3'd1 : 3'd0;
   endfunction
@@ -428,7 +435,7 @@ module rate_buffer (
         source = i + 6 * int'(pop_words);
         value = (source < 32) ? window[source] : 8'd0;
         if (window_push && (i >= int'(window_after_pop)) && (i < int'(window_after_pop) + 8))
-          value = window_push_data[8*(i - int'(window_after_pop)) +: 8];
+          value = push_rotated[8*(i % 8) +: 8];
         window[i] <= value;
       end
     end
@@ -448,7 +455,12 @@ module rate_buffer (
       armed <= 1'b0;
     end
 
-  assign slice_due = armed && (marker_delay[0] == 16'd0) && (fast_start || word_count == 3'd3);
+  // due one cycle after the delay has run out, so the engine's start decision comes from a register
+  always_ff @(posedge clk)
+    if (!rst_n || clear)
+      slice_due <= 1'b0;
+    else
+      slice_due <= armed && !slice_begin && (marker_delay[0] == 16'd0) && (fast_start || word_count == 3'd3);
 
   // first three mux words, first byte in the top bits
   always_comb
@@ -459,7 +471,8 @@ module rate_buffer (
       slice_head = {word0, word1, word2};
 
   // events and activity
-  assign busy = (allocated != 16'd0) || (marker_count != 3'd0) || (hold_count != 2'd0) || staging_commit;
+  // the zero fill left behind the last slice of a frame keeps no clock running
+  assign busy = (marker_count != 3'd0) || (read_state == READ_ACTIVE) || (hold_count != 2'd0) || staging_commit;
 
   always_ff @(posedge clk)
     if (!rst_n || clear)

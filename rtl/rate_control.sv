@@ -37,13 +37,9 @@ module rate_control
   output logic                    flat_bits
 );
 
-  // PPS fields
+  // PPS fields and the terms worked out from them
   logic [9:0]  bits_per_pixel;
   logic [9:0]  initial_xmit_delay;
-  logic [4:0]  first_line_bpg_offset;
-  logic [15:0] nfl_bpg_offset;
-  logic [15:0] slice_bpg_offset;
-  logic [15:0] initial_offset;
   logic [4:0]  flatness_min_qp;
   logic [4:0]  flatness_max_qp;
   logic [4:0]  limit0;
@@ -53,20 +49,33 @@ module rate_control
   logic [7:0]  threshold [14];
   logic [4:0]  range_min_qp [15];
   logic [4:0]  range_max_qp [15];
-  logic signed [5:0] range_bpg_offset [15];
+  logic signed [5:0]  range_bpg_offset [15];
+  logic signed [29:0] model_step_first;
+  logic signed [29:0] model_step_other;
+  logic signed [29:0] model_initial;
+  logic signed [7:0]  target_base_first;
+  logic signed [7:0]  target_base_other;
+  logic [3:0]         initial_range;
+  logic [11:0]        drain_bits [4];
 
   assign bits_per_pixel = pps_cfg[CFG_BITS_PER_PIXEL_LSB +: CFG_BITS_PER_PIXEL_WIDTH];
   assign initial_xmit_delay = pps_cfg[CFG_INITIAL_XMIT_DELAY_LSB +: CFG_INITIAL_XMIT_DELAY_WIDTH];
-  assign first_line_bpg_offset = pps_cfg[CFG_FIRST_LINE_BPG_OFFSET_LSB +: CFG_FIRST_LINE_BPG_OFFSET_WIDTH];
-  assign nfl_bpg_offset = pps_cfg[CFG_NFL_BPG_OFFSET_LSB +: CFG_NFL_BPG_OFFSET_WIDTH];
-  assign slice_bpg_offset = pps_cfg[CFG_SLICE_BPG_OFFSET_LSB +: CFG_SLICE_BPG_OFFSET_WIDTH];
-  assign initial_offset = pps_cfg[CFG_INITIAL_OFFSET_LSB +: CFG_INITIAL_OFFSET_WIDTH];
-  assign flatness_min_qp = pps_cfg[CFG_FLATNESS_MIN_QP_LSB +: CFG_FLATNESS_QP_WIDTH];
-  assign flatness_max_qp = pps_cfg[CFG_FLATNESS_MAX_QP_LSB +: CFG_FLATNESS_QP_WIDTH];
-  assign limit0 = pps_cfg[CFG_RC_QUANT_INCR_LIMIT0_LSB +: CFG_RC_QUANT_INCR_LIMIT_WIDTH];
-  assign limit1 = pps_cfg[CFG_RC_QUANT_INCR_LIMIT1_LSB +: CFG_RC_QUANT_INCR_LIMIT_WIDTH];
-  assign target_offset_hi = pps_cfg[CFG_RC_TGT_OFFSET_HI_LSB +: CFG_RC_TGT_OFFSET_WIDTH];
-  assign target_offset_lo = pps_cfg[CFG_RC_TGT_OFFSET_LO_LSB +: CFG_RC_TGT_OFFSET_WIDTH];
+  assign flatness_min_qp = pps_cfg[CFG_FLATNESS_MIN_QP_LSB +: CFG_FLATNESS_MIN_QP_WIDTH];
+  assign flatness_max_qp = pps_cfg[CFG_FLATNESS_MAX_QP_LSB +: CFG_FLATNESS_MAX_QP_WIDTH];
+  assign limit0 = pps_cfg[CFG_RC_QUANT_INCR_LIMIT0_LSB +: CFG_RC_QUANT_INCR_LIMIT0_WIDTH];
+  assign limit1 = pps_cfg[CFG_RC_QUANT_INCR_LIMIT1_LSB +: CFG_RC_QUANT_INCR_LIMIT1_WIDTH];
+  assign target_offset_hi = pps_cfg[CFG_RC_TGT_OFFSET_HI_LSB +: CFG_RC_TGT_OFFSET_HI_WIDTH];
+  assign target_offset_lo = pps_cfg[CFG_RC_TGT_OFFSET_LO_LSB +: CFG_RC_TGT_OFFSET_LO_WIDTH];
+  assign model_initial = pps_cfg[CFG_MODEL_INITIAL_LSB +: CFG_MODEL_INITIAL_WIDTH];
+  assign model_step_first = pps_cfg[CFG_MODEL_STEP_FIRST_LSB +: CFG_MODEL_STEP_FIRST_WIDTH];
+  assign model_step_other = pps_cfg[CFG_MODEL_STEP_OTHER_LSB +: CFG_MODEL_STEP_OTHER_WIDTH];
+  assign target_base_first = pps_cfg[CFG_TARGET_BASE_FIRST_LSB +: CFG_TARGET_BASE_FIRST_WIDTH];
+  assign target_base_other = pps_cfg[CFG_TARGET_BASE_OTHER_LSB +: CFG_TARGET_BASE_OTHER_WIDTH];
+  assign initial_range = pps_cfg[CFG_INITIAL_RANGE_LSB +: CFG_INITIAL_RANGE_WIDTH];
+  assign drain_bits[0] = 12'd0;
+  assign drain_bits[1] = 12'(bits_per_pixel);
+  assign drain_bits[2] = 12'(2 * bits_per_pixel);
+  assign drain_bits[3] = 12'(3 * bits_per_pixel);
 
   always_comb
     for (int i = 0; i < 15; i++) begin
@@ -78,39 +87,6 @@ module rate_control
       if (i < 14)
         threshold[i] = pps_cfg[CFG_RC_BUF_THRESH_LSB + CFG_RC_BUF_THRESH_WIDTH*i +: CFG_RC_BUF_THRESH_WIDTH];
     end
-
-  // frame constants, registered from the held PPS
-  logic signed [29:0] model_step_first;
-  logic signed [29:0] model_step_other;
-  logic signed [29:0] model_initial;
-  logic signed [7:0]  target_base_first;
-  logic signed [7:0]  target_base_other;
-  logic [11:0]        drain_bits [4];
-  logic [3:0]         initial_range;
-
-  always_ff @(posedge clk) begin
-    logic signed [29:0] bpg_bits;
-    logic signed [29:0] first_term;
-    logic signed [29:0] other_term;
-    logic signed [29:0] offset;
-    logic [3:0]         count;
-    bpg_bits = 30'sd384 * $signed({20'd0, bits_per_pixel});
-    first_term = $signed({14'd0, first_line_bpg_offset, 11'd0});
-    other_term = -$signed({14'd0, nfl_bpg_offset});
-    offset = $signed({14'd0, slice_bpg_offset});
-    model_step_first <= offset - bpg_bits - first_term;
-    model_step_other <= offset - bpg_bits - other_term;
-    model_initial <= $signed({3'd0, initial_offset, 11'd0}) - 30'sd1;
-    target_base_first <= 8'((bpg_bits + first_term - offset) >>> 11);
-    target_base_other <= 8'((bpg_bits + other_term - offset) >>> 11);
-    for (int d = 0; d < 4; d++)
-      drain_bits[d] <= 12'(d * bits_per_pixel);
-    count = 0;
-    for (int i = 0; i < 14; i++)
-      if ({2'd0, initial_offset} > {4'd0, threshold[i], 6'd0})
-        count = count + 4'd1;
-    initial_range <= count;
-  end
 
   // second step: fullness and range
   logic signed [29:0] model;

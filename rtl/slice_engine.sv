@@ -102,7 +102,7 @@ module slice_engine
   logic         buffer_busy;
   logic         overflow;
 
-  rate_buffer u_rate_buffer_control (
+  rate_buffer u_rate_store (
     .clk               (gclk),
     .rst_n             (rst_n),
     .clear             (clear),
@@ -415,8 +415,8 @@ module slice_engine
   logic [25:0] filter_center;
   logic [25:0] filter_left;
   logic [25:0] history_above;
-  logic        recon_valid;
-  logic [25:0] recon_pixel;
+  logic        reconstructed_valid;
+  logic [25:0] reconstructed_pixel;
   logic        decode_error;
 
   line_buffer #(.LEAD(LEAD)) u_line_store (
@@ -424,8 +424,8 @@ module slice_engine
     .rst_n             (rst_n),
     .restart           (clear),
     .advance           (emit),
-    .write_valid       (advance && recon_valid),
-    .write_pixel       (recon_pixel),
+    .write_valid       (advance && reconstructed_valid),
+    .write_pixel       (reconstructed_pixel),
     .above_pixel       (above_pixel),
     .extension_request (extension_request),
     .extension_write   (extension_write),
@@ -484,8 +484,8 @@ module slice_engine
     .in_filter_center (filter_center),
     .in_filter_left   (filter_left),
     .in_history_above (history_above),
-    .out_valid        (recon_valid),
-    .out_pixel        (recon_pixel),
+    .out_valid        (reconstructed_valid),
+    .out_pixel        (reconstructed_pixel),
     .decode_error     (decode_error)
   );
 
@@ -494,10 +494,10 @@ module slice_engine
     .clk      (gclk),
     .rst_n    (rst_n),
     .clear    (clear),
-    .in_valid (advance && recon_valid),
-    .in_y     (recon_pixel[7:0]),
-    .in_co    (recon_pixel[16:8]),
-    .in_cg    (recon_pixel[25:17]),
+    .in_valid (advance && reconstructed_valid),
+    .in_y     (reconstructed_pixel[7:0]),
+    .in_co    (reconstructed_pixel[16:8]),
+    .in_cg    (reconstructed_pixel[25:17]),
     .room     (room),
     .px_valid (px_valid),
     .px_data  (px_data),
@@ -517,7 +517,7 @@ module slice_engine
       error <= overflow || underflow || decode_error;
     end
 
-  assign pipeline_busy = running || (emit_left != 2'd0) || recon_valid || px_valid || !rb_wr_ready;
+  assign pipeline_busy = running || (emit_left != 2'd0) || reconstructed_valid || px_valid || !rb_wr_ready;
   assign busy = buffer_busy || pipeline_busy || error;
 
 endmodule
