@@ -322,8 +322,11 @@ module frame_ctrl
     .gclk    (fields_clk)
   );
 
+  // The decoder's own registers hold the engines' fields, because the PPS behind
+  // them changes only at a frame start that finds the core idle.
+  assign pps_cfg = decoded_cfg;
+
   always_ff @(posedge fields_clk) begin
-    pps_cfg <= decoded_cfg;
     pic_width <= decoded_pic_width;
     pic_height <= decoded_pic_height;
     slice_width <= decoded_slice_width;
