@@ -1,0 +1,45 @@
+# Tool commands of the flow: gatesyn for synthesis, laypnr for the layout stages, eqcheck for equivalence.
+
+SYNTH = gatesyn
+PNR = laypnr -no_init -no_splash -threads $(NUM_CORES) -exit
+EQCHECK = eqcheck
+
+TOOL_VERSIONS = $(shell gatesyn --version) / $(shell laypnr -version) / $(shell eqcheck --version 2>&1 | head -1)
+
+# synth_run OUT_DIR, SOURCES
+define synth_run
+	mkdir -p $(1)
+	SYNTH_THREADS=$(NUM_CORES) SYNTH_LIBS="$(SLOW_LIB_FILES)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(SYNTH) tools/synth.tcl $(1) $(SDC_FILE) $(2) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+endef
+
+# pnr_run SCRIPT, LOG
+define pnr_run
+	mkdir -p $(dir $(2))
+	$(PNR) -log $(2) $(1) > /dev/null 2>&1 || (tail -40 $(2); exit 1)
+endef
+
+# synth_unit OUT_DIR, TOP, PERIOD_PS, SOURCES
+define synth_unit
+	mkdir -p $(1)
+	SYNTH_TOP=$(2) SYNTH_PERIOD=$(3) SYNTH_THREADS=$(NUM_CORES) SYNTH_LIBS="$(SLOW_LIB_FILES)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" $(SYNTH) tools/synth.tcl $(1) $(SDC_FILE) $(4) > $(1)/synth.log 2>&1 \
+	  || (tail -30 $(1)/synth.log; exit 1)
+endef
+
+# Equivalence of the last layout netlist with the RTL. eqcheck refuses paths through links and inputs in
+# its own folder, so it runs in the build folder's real path with the inputs one level down.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+comma := ,
+empty :=
+space := $(empty) $(empty)
+.PHONY: equivalence
+equivalence: $(BUILD)/3_2_place.v
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top apure_dsc $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	python3 tools/eq_netlist.py $(BUILD)/3_2_place.v > $(EQ_DIR)/in/net.v
+	cp -r $(realpath $(BUILD))/synth/stages $(EQ_DIR)/in/stages
+	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+	echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIBS)))]" >> $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
