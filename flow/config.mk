@@ -1,0 +1,59 @@
+# Apure-DSC flow settings
+
+export DESIGN_NAME = apure_dsc
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export NUM_CORES = 8
+
+# Libraries
+# LVT and RVT carry the logic. SLVT is allowed for the core clock's longest paths and must stay at or below
+# 28% of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SLOW_LIB_FILES = $(foreach vt,$(VT_TAGS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+export FAST_LIB_FILES = $(foreach vt,$(VT_TAGS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
+
+# Macros
+export MACRO_NAMES = fakeregfile_128x64 fakeram_256x64 fakeram7_256x256
+export MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+# Synthesis
+# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the scan step and the RTL.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export SDC_FILE = constraints/apure_dsc.func.sdc
+export SHIFT_SDC_FILE = constraints/apure_dsc.shift.sdc
+
+# Floorplan
+# The first synthesis gave 168,858 cells against the planned 50,000, so the core grew from 310 x 194 um
+# to 400 x 250 um, keeping 1.6:1. The shortened revision gives CORE_HEIGHT alone.
+export CORE_WIDTH = 400
+export CORE_HEIGHT = 250
+export CORE_MARGIN = 2
+export MACRO_HALO = 2
+export PIN_Y_LIMIT = 160
+export UTILIZATION_MAX = 50
+export TAP_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export RESERVED_TRACK_LAYER = M7
+export RESERVED_TRACK_STEP = 3
+
+# Power grid
+export STRAP_WIDTH = 1.6
+export STRAP_PITCH = 9.984
+
+# Scan
+export SCAN_CHAINS = core_clk:12 lnk_clk:3 hclk:1
+export SCAN_MAX_LENGTH = 1000
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SETUP_SLACK_MARGIN = 0

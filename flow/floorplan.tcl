@@ -1,0 +1,31 @@
+# Floorplan: outline, macros, reserved tracks, taps, power grid, pins and scan flops
+source flow/common.tcl
+
+read_libraries
+read_verilog $build/synth/apure_dsc.v
+link_design apure_dsc
+read_constraints
+
+# Outline
+# Whole rows and sites, with the die exactly CORE_MARGIN larger on each side
+set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getSite]
+set rows [expr {round($::env(CORE_HEIGHT) / [ord::dbu_to_microns [$site getHeight]])}]
+set sites [expr {round($::env(CORE_WIDTH) / [ord::dbu_to_microns [$site getWidth]])}]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $::env(CORE_MARGIN)
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+source flow/macros.tcl
+# Taps
+# The endcaps are taps too, so every row piece beside a macro starts and ends with one.
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+source flow/pdn.tcl
+source flow/reserved_tracks.tcl
+source flow/pins.tcl
+source flow/scan_replace.tcl
+
+save_stage 2_floorplan

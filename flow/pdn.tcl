@@ -1,0 +1,121 @@
+# Power grid: M1 and M2 rails, M8 and M9 straps, via stacks from every M9 strap to the rails it crosses
+# The reserved-track blockages are drawn after this file, because the grid generator refuses any via stack
+# beside them, even one that keeps the spacing.
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strap places
+# The strap pitch is a whole number of reserved-track periods (three M7 tracks), and each M9 strap is centred
+# between the two free tracks of a period, so that the single-column stacks below it stay clear of the
+# reserved tracks on both sides.
+set strap_width $::env(STRAP_WIDTH)
+set strap_pitch $::env(STRAP_PITCH)
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_xs [[[ord::get_db_block] findTrackGrid $m7] getGridX]
+lassign [core_box] core_llx core_lly core_urx core_ury
+set first_centre [expr {$core_llx + 2.0 + $strap_width / 2}]
+set index [expr {3 * int(ceil(($first_centre - [ord::dbu_to_microns [lindex $m7_xs 0]]) / 0.192)) + 1}]
+set m9_offset [expr {[ord::dbu_to_microns [lindex $m7_xs $index]] + 0.032 - $core_llx}]
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $m9_offset \
+    -spacing [expr {$strap_pitch / 2 - $strap_width}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
+
+# Macro grids
+# The macros' supply pins are M4 bars across their width; the M9 straps drop onto them the same way.
+define_pdn_grid -macro -name macros -cells {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64} \
+    -voltage_domains CORE -halo $::env(MACRO_HALO)
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
+
+pdngen -failed_via_report $build/pdn_failed_vias.rpt
+
+# Stacks on partial overlaps
+# Where an M9 strap only partly covers a macro's pin bar, the generator centres the stack on the overlap,
+# which can put its M7 cut beside a reserved track. Those cuts and their M7 fill are removed. The macro
+# keeps the full stacks of the straps that cover it.
+set m7_first [lindex $m7_xs 0]
+set m7_period [expr {[lindex $m7_xs 3] - $m7_first}]
+set m7_reach [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+proc near_reserved {shape} {
+    set low [expr {[$shape xMin] - $::m7_reach}]
+    set next [expr {$::m7_first + $::m7_period * int(ceil(double($low - $::m7_first) / $::m7_period))}]
+    expr {$next < [$shape xMax] + $::m7_reach}
+}
+set removed 0
+foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+            foreach shape $shapes {
+                if {[$shape getTechLayer] eq $m7 && [near_reserved $shape]} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "removed $removed M7 shapes beside reserved tracks"
+
+# M8 straps
+# The generator can't join M8 straps to rails that run the same way, so they are drawn here. Each one is
+# cut for 0.2 um around every M9 strap of the other net, where that net's stacks pass down to its rails.
+# The M8 to M9 vias are single cuts on a 0.228 um grid, off the stack's own column.
+set block [ord::get_db_block]
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
+set via89 [[ord::get_db_tech] findVia VIA89]
+proc strap_centres {net layer} {
+    set centres {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDX] > [ord::microns_to_dbu 1.0]} {
+                lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    lsort -integer -unique $centres
+}
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+dict set m9_centres VDD [strap_centres $vdd $m9]
+dict set m9_centres VSS [strap_centres $vss $m9]
+set half [ord::microns_to_dbu [expr {$strap_width / 2}]]
+set gap [ord::microns_to_dbu 0.1]
+set cut_step [ord::microns_to_dbu 0.228]
+set x_low [ord::microns_to_dbu $core_llx]
+set x_high [ord::microns_to_dbu $core_urx]
+foreach {net other first} [list $vdd VSS 2.0 $vss VDD [expr {2.0 + $strap_pitch / 2}]] {
+    set swire [odb::dbSWire_create $net ROUTED]
+    for {set y [expr {$core_lly + $first}]} {$y + $strap_width / 2 < $core_ury} {set y [expr {$y + $strap_pitch}]} {
+        set yc [ord::microns_to_dbu $y]
+        set ends [concat [lmap x [dict get $m9_centres $other] { expr {$x - $gap} }] $x_high]
+        set start $x_low
+        foreach end $ends {
+            # A piece with no strap of its own net above it would float.
+            set own [lmap x [dict get $m9_centres [$net getName]] { expr {$x > $start && $x < $end ? $x : [continue]} }]
+            if {[llength $own]} {
+                odb::dbSBox_create $swire $m8 $start [expr {$yc - $half}] $end [expr {$yc + $half}] STRIPE
+            }
+            set start [expr {$end + 2 * $gap}]
+        }
+        foreach x [dict get $m9_centres [$net getName]] {
+            for {set column -3} {$column <= 3} {incr column} {
+                if {$column == 0} continue
+                for {set row -3} {$row <= 3} {incr row} {
+                    odb::dbSBox_create $swire $via89 [expr {$x + $column * $cut_step}] [expr {$yc + $row * $cut_step}] STRIPE
+                }
+            }
+        }
+    }
+}
