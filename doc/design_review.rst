@@ -111,3 +111,19 @@ run does not pass yet is marked *open* there, with the run's state in the README
      - Frame end first drains the frame's own data, and ends when every line has been sent or after 16,384 core
        cycles, whichever is first. Only then is a started packet completed with zeros and the FIFO discarded.
      - every run that compares whole frames, and ``+test=truncated`` for the time-out path
+   * - R13
+     - The first synthesis gave 168,858 cells (33,571 in each engine) against the planned 50,000 and the sign-off
+       ceiling of 150,000. 37,000 of them are hold multiplexers in front of enabled flops. The 310 x 194 um core
+       was 72.5% full before taps and scan.
+     - serious
+     - Synthesis turns every register enable of 24 bits or more into an ICG cell, and the scan step ties the test
+       enable of those gates to ``scan_en``. The core grows to 400 x 250 um (still 1.6:1), to be fixed from the
+       first routed cell area. ``NUM_ENGINES`` stays 4.
+     - sign-off ``size``; the synthesis records in ``runs/``; the floorplan check of utilization
+   * - R14
+     - The RTL holds about 31,700 flops on ``core_clk``, so 12 chains of at most 1,000 flops cannot hold them
+       (2,310 each).
+     - minor
+     - Chains of at most 2,500 flops, balanced within each clock domain. A pattern then takes up to 25 us to shift
+       at 100 MHz.
+     - the floorplan check of chains; the scan shift simulation through every chain

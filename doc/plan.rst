@@ -281,12 +281,16 @@ Test
 ----
 
 Full scan with 16 chains, each within one clock domain (12 on ``core_clk``, 3 on ``lnk_clk``, 1 on ``hclk``),
-of at most 1000 flops each. In shift mode the tester drives all three clock ports at 100 MHz in phase. ``scan_en``
+balanced within each domain, of at most 2,500 flops each. The plan first allowed 1,000, but the RTL holds about
+31,700 flops on ``core_clk`` (each engine keeps its rate buffer's staging words, the line buffer's read-ahead and the
+history in flops), so a chain now takes up to 25 us to shift at 100 MHz. In shift mode the tester drives all three clock ports at 100 MHz in phase. ``scan_en``
 selects shift, and ``test_mode`` bypasses the reset synchronizers and holds the FIFO macros' enables off. Leaving
 test mode requires all three resets asserted together, because scan leaves both ends of every crossing in arbitrary
 states. No chain ends on a synchronizer's first stage. Clock gates are the kit's ICG cells behind the
 ``clock_gate`` wrapper, whose test enable is ``scan_en``. Each engine, the reorder buffers' staging registers and
-the PPS registers are gated.
+the PPS registers are gated in the RTL. Synthesis also turns every register enable that loads 24 bits or more into
+an ICG cell, which removes the hold multiplexer in front of each of those flops, and the scan step ties the test
+enable of those gates to ``scan_en`` as well.
 
 Floorplan
 ---------
@@ -304,9 +308,10 @@ Floorplan
      - about 60,000
 
 Utilization is the area of the standard cells (taps included, fill and decap excluded) plus the macros, over the
-core area, on the routed database. That is the flow's and sign-off's own definition. The first floorplan has a
-core of 310 x 194 um (1.6:1, long side east-west) and a die 2 um larger on each side. The outline is fixed once
-the first full pass gives the routed cell area.
+core area, on the routed database. That is the flow's and sign-off's own definition. The plan started from a core
+of 310 x 194 um (1.6:1, long side east-west) with a die 2 um larger on each side. The first synthesis gave 3.4 times
+the estimated cell count (see Sizing), and that core was 72.5% full before taps and scan, so the core is now
+400 x 250 um, still 1.6:1. The outline is fixed once the first full pass gives the routed cell area.
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +340,10 @@ the first full pass gives the routed cell area.
 
 Each macro's pins are on its left edge on M4, so each is turned (R0 or MY) to face its own unit's logic, and it
 is placed flush with a core edge so that no short row goes without taps. No x range holds both a north-edge and a
-south-edge 256x256, because the shortened core is about 173 um high and two 84 um macros in one column would leave
-no channel. West and east pins stay below y = 160 um so that they keep their coordinates in the shortened outline.
+south-edge 256x256. In the first outline the shortened core would have been about 173 um high, and two 84 um macros
+in one column would have left no channel. In the grown outline it is about 223 um high, and the rule keeps the
+engines' logic from being squeezed into a 55 um gap between two macros. West and east pins stay below y = 160 um so
+that they keep their coordinates in the shortened outline.
 DSI port 0 sits above DSI port 1 on the east edge. ``core_clk`` enters at the middle of the north edge, close to
 the middle of the four engines. Every third M7 track across the whole block is kept free for the top's
 feedthroughs from the receiver PHY to the north neighbor. The floorplan script draws that routing blockage, and CI
@@ -402,17 +409,19 @@ The requirements allow 3 to 5 slice engines. Three cannot reach the panel rate a
 either the fifth engine has no slice (the picture has four 1920-pixel slices), or a 1536-pixel slice crosses the
 boundary between the panels, and the block needs 14 SRAMs. The function therefore fixes ``NUM_ENGINES`` at 4.
 The first synthesis counts one engine and the rest of the block. If the total is far from 50,000 cells, the
-planned count is corrected, never the design.
+planned count is corrected, never the design. It gave 168,858 cells, of which 33,571 in each engine, with 37,000
+hold multiplexers in front of enabled flops. Synthesis clock gating removes most of those multiplexers and brings the
+block to about 134,000 cells, under the sign-off ceiling of 150,000. The record is in ``runs/``.
 
 Shortened outline
 -----------------
 
-After the base revision signs off, the north neighbor takes a strip off our north edge, sized to bring
-utilization to 56% (about 21 um). The netlist stays frozen. Placement, clock tree and routing are redone, the west,
-east and south pins keep their exact coordinates, and the north pins keep their order. Every target holds.
-``signoff/apure_dsc_short.toml`` carries a ``[frozen]`` table against the base and its own outline goal. This
-revision is the one that tapes out, so the base floorplan is built to make it easy (the pin and macro-column rules
-above), and the scripts take the outline as a parameter from the first run.
+After the base revision signs off, the north neighbor takes a strip off our north edge, sized to bring utilization
+to 56% (about 27 um of the grown 250 um core height). The netlist stays frozen. Placement, clock tree and routing
+are redone, the west, east and south pins keep their exact coordinates, and the north pins keep their order. Every
+target holds. ``signoff/apure_dsc_short.toml`` carries a ``[frozen]`` table against the base and its own outline
+goal. This revision is the one that tapes out, so the base floorplan is built to make it easy (the pin and
+macro-column rules above), and the scripts take the outline as a parameter from the first run.
 
 Verification
 ------------
