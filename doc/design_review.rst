@@ -109,8 +109,11 @@ run does not pass yet is marked *open* there, with the run's state in the README
        hold that line. A frame end that discards at once cuts the last lines of every frame.
      - serious
      - Frame end first drains the frame's own data, and ends when every line has been sent or after 16,384 core
-       cycles, whichever is first. Only then is a started packet completed with zeros and the FIFO discarded.
-     - every run that compares whole frames, and ``+test=truncated`` for the time-out path
+       cycles, whichever is first. The FIFO is then discarded and the handshake closed within 160 cycles, and a
+       started packet is completed with zeros at the port's own pace. The next frame start must come 17,000
+       cycles after the frame end. A link reset during the drain loses the FIFO's words, which the interface
+       states.
+     - every run that compares whole frames, and ``+test=stream +case=parity,truncated`` for the time-out path
    * - R13
      - The first synthesis gave 168,858 cells (33,571 in each engine) against the planned 50,000 and the sign-off
        ceiling of 150,000. 37,000 of them are hold multiplexers in front of enabled flops. The 310 x 194 um core
@@ -121,9 +124,25 @@ run does not pass yet is marked *open* there, with the run's state in the README
        first routed cell area. ``NUM_ENGINES`` stays 4.
      - sign-off ``size``; the synthesis records in ``runs/``; the floorplan check of utilization
    * - R14
-     - The RTL holds about 31,700 flops on ``core_clk``, so 12 chains of at most 1,000 flops cannot hold them
-       (2,310 each).
-     - minor
-     - Chains of at most 2,500 flops, balanced within each clock domain. A pattern then takes up to 25 us to shift
-       at 100 MHz.
+     - The RTL holds about 28,800 flops on ``core_clk``, so 12 chains of at most 1,000 flops cannot hold them.
+       A later check found that 12 chains of at most 2,500 cannot either.
+     - serious
+     - 13 chains on ``core_clk``, 2 on ``lnk_clk`` and 1 on ``hclk``, balanced within each domain, of at most
+       2,500 flops each. A pattern then takes up to 25 us to shift at 100 MHz. The split is fixed before the base
+       revision, because the north pins keep their order in the shortened outline.
      - the floorplan check of chains; the scan shift simulation through every chain
+   * - R15
+     - With synthesis clock gating, scan flops and taps the standard cells take about 21,400 um2, so the 400 x 250
+       um core lands near 42% utilization. The plan's 50% and the shortened outline's strip, which is derived from
+       it, would both be wrong.
+     - minor
+     - The 400 x 250 um core is a working outline only. The base outline is fixed at 50% from the first routed
+       cell area, and the strip from the base's measured utilization.
+     - the floorplan check of utilization on the first routed base and on the shortened outline
+   * - R16
+     - After ``hresetn``, ``CTRL`` is 0, so the link ignores the stream and every PPS is refused, while the
+       interface promised that the next frame with a good PPS decodes exactly after any reset.
+     - minor
+     - The interface states that after ``hresetn`` the promise holds from the first frame boundary after software
+       writes ``CTRL`` again.
+     - ``+test=bus_reset`` (rewrites ``CTRL`` in the first cycle after ``hresetn`` and checks the next frame)

@@ -217,11 +217,13 @@ Frame end
 Vertical blanking starts right after the last active line's bytes, while the FIFO and the engines still hold that
 line. The core therefore first decodes and sends the data of the frame that it has already received. It ends the
 frame when every line has been sent, or 16,384 core cycles (20.48 us) after it saw the frame end, whichever comes
-first. A packet that is still open at that point is completed with zero pixels, and ``dsi_abort`` is raised. A
-frame whose bytes all arrive and whose ports are not held off is always sent in full. A frame cut short (fewer
-lines or bytes than its PPS gives) raises ``frame_mismatch`` and usually ``dsi_abort`` too. The next frame start
-must come at least 16,600 core cycles after the frame end, which the product's vertical blanking of over 600 line
-times always allows. A frame start that comes earlier is dropped and raises ``frame_start_dropped``.
+first. At that point the core discards what is left in the FIFO and closes the frame-end handshake, within
+160 cycles. A packet that is still open is then completed with zero pixels at the port's own pace, and
+``dsi_abort`` is raised. The next frame's packets follow it on the same port, so a Vsync Start never overtakes
+the end of the previous frame. A frame whose bytes all arrive and whose ports are not held off is always sent in
+full. A frame cut short (fewer lines or bytes than its PPS gives) raises ``frame_mismatch`` and usually
+``dsi_abort`` too. The next frame start must come at least 17,000 core cycles after the frame end, which the
+product's vertical blanking of over 600 line times always allows. A frame start that comes earlier is dropped and raises ``frame_start_dropped``.
 
 Registers
 ---------
@@ -370,7 +372,9 @@ Every reset must last at least 15 ns, and all clocks must run while it is held.
        events) read their reset values while the core is down, and the configuration is sent again after
    * - ``lnk_rst_n``
      - ignored while in reset; the link waits for the next frame start
-     - the frame in progress is ended as at a frame end
+     - the frame in progress is ended as at a frame end, except that the words still in the FIFO are lost with
+       the FIFO's pointers, so its last lines are completed with zeros and ``dsi_abort`` and ``frame_mismatch``
+       are raised
      - works throughout; link-owned values read their reset values while the link is down, and the configuration
        is sent again after
    * - ``hresetn``
@@ -380,8 +384,10 @@ Every reset must last at least 15 ns, and all clocks must run while it is held.
        normally
 
 A reset of one domain resets both ends of every crossing that it touches. No port accepts a transfer while the
-logic behind it is in reset. After any reset, the first frame whose vertical blanking starts after the reset has
-ended and that has a good PPS is decoded exactly.
+logic behind it is in reset. After a core or link reset, the first frame whose vertical blanking starts after the
+reset has ended and that has a good PPS is decoded exactly. After ``hresetn``, ``CTRL`` is 0, so the link ignores
+the stream and every PPS is refused until software writes ``CTRL`` again. The same promise then holds from the
+first vertical blanking that starts after that write.
 
 Test mode
 ~~~~~~~~~

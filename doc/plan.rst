@@ -280,10 +280,11 @@ port for each reset.
 Test
 ----
 
-Full scan with 16 chains, each within one clock domain (12 on ``core_clk``, 3 on ``lnk_clk``, 1 on ``hclk``),
-balanced within each domain, of at most 2,500 flops each. The plan first allowed 1,000, but the RTL holds about
-31,700 flops on ``core_clk`` (each engine keeps its rate buffer's staging words, the line buffer's read-ahead and the
-history in flops), so a chain now takes up to 25 us to shift at 100 MHz. In shift mode the tester drives all three clock ports at 100 MHz in phase. ``scan_en``
+Full scan with 16 chains, each within one clock domain (13 on ``core_clk``, 2 on ``lnk_clk``, 1 on ``hclk``),
+balanced within each domain, of at most 2,500 flops each. The plan first had 12, 3 and 1 chains of at most 1,000
+flops, but the RTL holds about 28,800 flops on ``core_clk`` (each engine keeps its rate buffer's staging words, the
+line buffer's read-ahead and the history in flops), so a chain now takes up to 25 us to shift at 100 MHz. The split
+is fixed before the base revision, because the north pins keep their order in the shortened outline. In shift mode the tester drives all three clock ports at 100 MHz in phase. ``scan_en``
 selects shift, and ``test_mode`` bypasses the reset synchronizers and holds the FIFO macros' enables off. Leaving
 test mode requires all three resets asserted together, because scan leaves both ends of every crossing in arbitrary
 states. No chain ends on a synchronizer's first stage. Clock gates are the kit's ICG cells behind the
@@ -302,16 +303,23 @@ Floorplan
      - um2
    * - Macros (2 x 281, 4 x 702, 6 x 2793)
      - 20,129
-   * - Standard cells after routing, estimate for 50,000 cells
+   * - Standard cells after routing, first estimate for 50,000 cells
      - 9,000 to 11,000
-   * - Core at 50% utilization
+   * - Core at 50% utilization, first estimate
      - about 60,000
+   * - Standard cells with scan and taps, before the clock tree, at about 134,000 cells (estimate)
+     - about 21,400
+   * - Core of the first layout passes (400 x 250 um)
+     - 100,000, about 42% utilization
 
 Utilization is the area of the standard cells (taps included, fill and decap excluded) plus the macros, over the
 core area, on the routed database. That is the flow's and sign-off's own definition. The plan started from a core
 of 310 x 194 um (1.6:1, long side east-west) with a die 2 um larger on each side. The first synthesis gave 3.4 times
 the estimated cell count (see Sizing), and that core was 72.5% full before taps and scan, so the core is now
-400 x 250 um, still 1.6:1. The outline is fixed once the first full pass gives the routed cell area.
+400 x 250 um, still 1.6:1. That core lands near 42% utilization, so it is only a working outline. The base
+outline is fixed once the first full pass gives the routed cell area, at 50% utilization (about 365 x 228 um if
+the routed cells take 21,400 um2), and the shortened outline's strip is then derived from the base's measured
+utilization.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +425,7 @@ Shortened outline
 -----------------
 
 After the base revision signs off, the north neighbor takes a strip off our north edge, sized to bring utilization
-to 56% (about 27 um of the grown 250 um core height). The netlist stays frozen. Placement, clock tree and routing
+to 56%, which is 1 - 50/56 of the base core height (about 24 um of 228 um). The netlist stays frozen. Placement, clock tree and routing
 are redone, the west, east and south pins keep their exact coordinates, and the north pins keep their order. Every
 target holds. ``signoff/apure_dsc_short.toml`` carries a ``[frozen]`` table against the base and its own outline
 goal. This revision is the one that tapes out, so the base floorplan is built to make it easy (the pin and
