@@ -425,11 +425,11 @@ Shortened outline
 -----------------
 
 After the base revision signs off, the north neighbor takes a strip off our north edge, sized to bring utilization
-to 56%, which is 1 - 50/56 of the base core height (about 24 um of 228 um). The netlist stays frozen. Placement, clock tree and routing
-are redone, the west, east and south pins keep their exact coordinates, and the north pins keep their order. Every
-target holds. ``signoff/apure_dsc_short.toml`` carries a ``[frozen]`` table against the base and its own outline
-goal. This revision is the one that tapes out, so the base floorplan is built to make it easy (the pin and
-macro-column rules above), and the scripts take the outline as a parameter from the first run.
+to 56%, which is 1 - 50/56 of the base core height (about 24 um of 228 um). The netlist stays frozen. Placement,
+clock tree and routing are redone, the west, east and south pins keep their exact coordinates, and the north pins
+keep their order. Every target holds. ``signoff/apure_dsc_short.toml`` carries a ``[frozen]`` table against the
+base and its own outline goal. This revision is the one that tapes out, so the base floorplan is built to make it
+easy (the pin and macro-column rules above), and the scripts take the outline as a parameter from the first run.
 
 Verification
 ------------
