@@ -223,7 +223,8 @@ first. At that point the core discards what is left in the FIFO and closes the f
 the end of the previous frame. A frame whose bytes all arrive and whose ports are not held off is always sent in
 full. A frame cut short (fewer lines or bytes than its PPS gives) raises ``frame_mismatch`` and usually
 ``dsi_abort`` too. The next frame start must come at least 17,000 core cycles after the frame end, which the
-product's vertical blanking of over 600 line times always allows. A frame start that comes earlier is dropped and raises ``frame_start_dropped``.
+product's vertical blanking of over 600 line times always allows. A frame start that comes earlier is dropped and
+raises ``frame_start_dropped``.
 
 Registers
 ---------
