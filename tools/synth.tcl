@@ -28,6 +28,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
+# Clock gating
+# Enables shared by 24 bits or more get an ICGx1 in place of their hold multiplexers. The gates come with SE
+# tied low, and the scan swap ties SE to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 24
+
 if {$top eq "apure_dsc"} {
     read_sdc -read_dir /opt/signoff $sdc
     synthesize -stages $out_dir/stages

@@ -34,11 +34,11 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 .PHONY: equivalence
-equivalence: $(BUILD)/3_2_place.v
+equivalence: $(BUILD)/3_4_place.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top apure_dsc $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
-	python3 tools/eq_netlist.py $(BUILD)/3_2_place.v > $(EQ_DIR)/in/net.v
+	python3 tools/eq_netlist.py $(BUILD)/3_4_place.v > $(EQ_DIR)/in/net.v
 	cp -r $(realpath $(BUILD))/synth/stages $(EQ_DIR)/in/stages
 	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
 	echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIBS)))]" >> $(EQ_DIR)/job.yaml
