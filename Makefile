@@ -16,38 +16,73 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: synth synth-engine floorplan place ci-flow check-floorplan clean-layout picture
+.PHONY: synth synth-engine floorplan place ci-flow check-floorplan clean-layout picture FORCE
+.DELETE_ON_ERROR:
+
+# Content stamps
+# A stage depends on a stamp that holds the hashes of its input files and the settings that it reads. The
+# stamp is rewritten only when these change, so a stage reruns on new content and never on a date alone.
+stamp = $(BUILD)/stamps/$(1).md5
+define stamp_rule
+$(call stamp,$(1)): $(filter $(BUILD)/%,$(2)) FORCE
+	@mkdir -p $$(dir $$@)
+	@(md5sum $(2); $(foreach setting,$(3),echo '$(setting)=$($(setting))';)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+LAYOUT_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIB_FILES MACRO_LIBS
 
 # Synthesis
 synth: $(BUILD)/synth/apure_dsc.v
 
-$(BUILD)/synth/apure_dsc.v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/config.mk
+$(eval $(call stamp_rule,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,SLOW_LIB_FILES MACRO_LIBS DONT_USE_CELLS))
+$(BUILD)/synth/apure_dsc.v: $(call stamp,synth)
 	$(call synth_run,$(BUILD)/synth,$(RTL_FILES))
 
 # One slice engine alone, for the cell count per engine
 synth-engine: $(BUILD)/synth_engine/slice_engine.v
 
-$(BUILD)/synth_engine/slice_engine.v: $(RTL_FILES) tools/synth.tcl flow/config.mk
+$(eval $(call stamp_rule,synth_engine,$(RTL_FILES) tools/synth.tcl,SLOW_LIB_FILES MACRO_LIBS DONT_USE_CELLS))
+$(BUILD)/synth_engine/slice_engine.v: $(call stamp,synth_engine)
 	$(call synth_unit,$(BUILD)/synth_engine,slice_engine,1250,$(RTL_FILES))
 
 # Floorplan, macros, taps, power grid and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/synth/apure_dsc.v flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
-		flow/pins.tcl flow/scan_replace.tcl $(SDC_FILE)
+$(eval $(call stamp_rule,2_floorplan,$(BUILD)/synth/apure_dsc.v $(SDC_FILE) flow/common.tcl flow/floorplan.tcl \
+	flow/macros.tcl flow/pdn.tcl flow/reserved_tracks.tcl flow/pins.tcl flow/scan_replace.tcl,$(LAYOUT_SETTINGS) \
+	CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO PIN_Y_LIMIT TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	RESERVED_TRACK_LAYER RESERVED_TRACK_STEP STRAP_WIDTH STRAP_PITCH))
+$(BUILD)/2_floorplan.odb: $(call stamp,2_floorplan)
 	$(call pnr_run,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
 
 # First placement and scan stitching
-$(BUILD)/3_1_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_stitch.tcl
+$(eval $(call stamp_rule,3_1_scan,$(BUILD)/2_floorplan.odb $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl,\
+	$(LAYOUT_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH))
+$(BUILD)/3_1_scan.odb: $(call stamp,3_1_scan)
 	$(call pnr_run,flow/scan_stitch.tcl,$(LOGS)/3_1_scan.log)
 
-# Timing-driven global placement with the first repair
-place: $(BUILD)/3_2_place.odb
+# Timing-driven global placement
+$(eval $(call stamp_rule,3_2_global,$(BUILD)/3_1_scan.odb $(SDC_FILE) flow/common.tcl flow/place_global.tcl,\
+	$(LAYOUT_SETTINGS) PLACE_DENSITY))
+$(BUILD)/3_2_global.odb: $(call stamp,3_2_global)
+	$(call pnr_run,flow/place_global.tcl,$(LOGS)/3_2_global.log)
 
-$(BUILD)/3_2_place.odb: $(BUILD)/3_1_scan.odb flow/place.tcl
-	$(call pnr_run,flow/place.tcl,$(LOGS)/3_2_place.log)
+# Electrical and setup repair
+$(eval $(call stamp_rule,3_3_repair,$(BUILD)/3_2_global.odb $(SDC_FILE) flow/common.tcl flow/place_repair.tcl,\
+	$(LAYOUT_SETTINGS) DONT_USE_CELLS SETUP_SLACK_MARGIN))
+$(BUILD)/3_3_repair.odb: $(call stamp,3_3_repair)
+	$(call pnr_run,flow/place_repair.tcl,$(LOGS)/3_3_repair.log)
 
-$(BUILD)/3_2_place.v: $(BUILD)/3_2_place.odb
+# Detailed placement and the placed netlist
+place: $(BUILD)/3_4_place.odb
+
+$(eval $(call stamp_rule,3_4_place,$(BUILD)/3_3_repair.odb $(SDC_FILE) flow/common.tcl flow/place_detail.tcl,\
+	$(LAYOUT_SETTINGS)))
+$(BUILD)/3_4_place.odb: $(call stamp,3_4_place)
+	$(call pnr_run,flow/place_detail.tcl,$(LOGS)/3_4_place.log)
+
+$(BUILD)/3_4_place.v $(BUILD)/3_4_place.def: $(BUILD)/3_4_place.odb
 
 ci-flow: place
 	python3 scripts/check_flow_logs.py $(LOGS)
@@ -56,11 +91,14 @@ check-floorplan: place
 	$(PNR) scripts/check_floorplan.tcl
 
 clean-layout:
-	rm -f $(BUILD)/*.odb $(BUILD)/*.def
+	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/stamps/2_*.md5 $(BUILD)/stamps/3_*.md5
 
 # Picture of the placement
 picture: doc/layout_placed.png
 
-doc/layout_placed.png: $(BUILD)/3_2_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
-	  || (tail -20 $(LOGS)/picture.log; exit 1)
+PICTURE_WIDTH = 800
+
+doc/layout_placed.png: $(BUILD)/3_4_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/picture_large.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+	convert $(BUILD)/picture_large.png -filter Box -resize $(PICTURE_WIDTH)x $@

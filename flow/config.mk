@@ -26,8 +26,10 @@ export MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).
 export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 
 # Synthesis
-# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the scan step and the RTL.
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin, and scan flops come only from the scan step. Synthesis infers clock gates of one
+# kind (ICGx1 RVT, as the clock_gate wrapper uses), so every other ICG stays barred.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL \
+	ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 export SDC_FILE = constraints/apure_dsc.func.sdc
 export SHIFT_SDC_FILE = constraints/apure_dsc.shift.sdc
 
@@ -52,7 +54,7 @@ export STRAP_PITCH = 9.984
 
 # Scan
 export SCAN_CHAINS = core_clk:12 lnk_clk:3 hclk:1
-export SCAN_MAX_LENGTH = 1000
+export SCAN_MAX_LENGTH = 2500
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -21,5 +21,27 @@ foreach inst [$block getInsts] {
         error "no scan flop for [$inst getName] ($master)"
     }
 }
+
+# Test enables of inferred clock gates
+# Synthesis ties SE of the gates it infers low, which would stop the clock of their flops in shift. The
+# clock_gate wrappers already have scan_en there.
+set tied 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_en_net} continue
+    if {$net ne "NULL"} {
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : [continue]} }]
+        if {[llength $drivers] != 1 || ![string match TIELO* [[lindex $drivers 0] getName]]} {
+            error "[$inst getName] has SE on [$net getName], neither scan_en nor a tie"
+        }
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_en_net
+    incr tied
+}
+
 global_connect
 puts "scan flops: $swapped"
+puts "clock gates tied to scan_en: $tied"

@@ -59,15 +59,22 @@ dict for {name inst} $flops {
     dict lappend units $clock [list $x $y $members]
 }
 
-# Chains by location: stripes of equal count across x, each walked in 10 um bands that turn at the ends
+# Chains by location: stripes across x with equal flop counts, each walked in 10 um bands that turn at the ends
 set band [ord::microns_to_dbu 10]
 set report [open $build/scan_chains.txt w]
 set chain 0
 dict for {clock count} $chain_counts {
     set sorted [lsort -integer -index 0 [dict get $units $clock]]
-    set total [llength $sorted]
+    set total 0
+    foreach unit $sorted { incr total [llength [lindex $unit 2]] }
+    set stripes {}
+    set before 0
+    foreach unit $sorted {
+        dict lappend stripes [expr {$before * $count / $total}] $unit
+        incr before [llength [lindex $unit 2]]
+    }
     for {set part 0} {$part < $count} {incr part} {
-        set stripe [lrange $sorted [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+        set stripe [dict get $stripes $part]
         set keyed {}
         foreach unit $stripe {
             lassign $unit x y

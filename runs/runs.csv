@@ -4,3 +4,9 @@ first_synthesis,2026-12-19,RTL,,synthesis,168858,2 (estimate),,,,,,,23191,,,firs
 base_floorplan,2026-12-19,RTL,310x194,floorplan,168858,,,,,,,,23506,72.5 (before scan),,outline_grown.rst
 placed_400x250,2026-12-20,RTL,400x250,global placement,179675,-55.8,2235.2,1621.2,-2165.9,-5.3,0.0995,not run,27158.2,47.3,4.5,first_placement.rst
 placed_400x250_b,2026-12-20,RTL (later),400x250,global placement,164345,-129.7,2109.4,1691.2,-4577.3,-5.3,,not run,24650.1,44.8,2.9,first_placement.rst
+clock_gating,2026-12-20,RTL,,synthesis,132659,-30 (estimate),,,,,,,39120.5,,,clock_gating.rst
+gated_global,2026-12-20,RTL,400x250,global placement,139583,-140.0,2138.9,1661.6,-920.8,-5.3,0.0998,not run,22120.0,42.25,4.49,placement_repair.rst
+gated_repaired,2026-12-20,RTL,400x250,detailed placement,139231,6.5,2143.2,1651.6,0.0,-5.3,,not run,22097.1,42.22,4.73,placement_repair.rst
+clock_gating_b,2026-12-20,RTL (later),,synthesis,133036,-31 (estimate),,,,,,,39166.5,,,clock_gating.rst
+gated_global_b,2026-12-20,RTL (later),400x250,global placement,140000,-120.7,2073.0,1578.7,-223.7,-5.2,0.0990,not run,22159.5,42.29,4.60,placement_repair.rst
+gated_repaired_b,2026-12-20,RTL (later),400x250,detailed placement,139478,-29.8,2040.9,1616.0,-70.1,-5.2,,not run,22093.2,42.22,4.15,placement_repair.rst

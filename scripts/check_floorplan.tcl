@@ -1,7 +1,7 @@
 # Floorplan and scan targets on a placed database
-# The stage comes from CHECK_STAGE (default 3_2_place); the settings from the flow's environment.
+# The stage comes from CHECK_STAGE (default 3_4_place); the settings from the flow's environment.
 source flow/common.tcl
-set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_2_place"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_4_place"}]
 read_libraries
 read_db $build/$stage.odb
 
@@ -214,7 +214,8 @@ proc clock_port {net} {
     }
     return ""
 }
-# The next SI pin on a net, through the buffers that repair puts on long scan wires
+# The next SI pin on a net, through the buffers and inverter pairs (clock inverters among them) that repair
+# puts on scan paths, up to five deep behind a scan input
 proc scan_input {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
@@ -222,7 +223,7 @@ proc scan_input {net depth} {
     if {$depth == 0} { return "" }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
         set found [scan_input [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
         if {$found ne ""} { return $found }
     }
@@ -230,13 +231,14 @@ proc scan_input {net depth} {
 }
 set chain_problems {}
 set domains {}
+set lengths {}
 set chained 0
 for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops {}
     set clocks {}
     while {$net ne "NULL"} {
-        set si [scan_input $net 4]
+        set si [scan_input $net 12]
         if {$si eq ""} break
         set inst [$si getInst]
         lappend flops $inst
@@ -248,6 +250,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set clocks [dict keys $clocks]
     if {[llength $clocks] != 1} { lappend chain_problems "chain $chain in clocks {$clocks}"; continue }
     dict incr domains [lindex $clocks 0]
+    dict lappend lengths [lindex $clocks 0] [llength $flops]
     if {[llength $flops] > $::env(SCAN_MAX_LENGTH)} { lappend chain_problems "chain $chain has [llength $flops]" }
     if {[string match *stage1* [[lindex $flops end] getName]]} { lappend chain_problems "chain $chain ends on a first stage" }
 }
@@ -257,9 +260,16 @@ foreach entry $::env(SCAN_CHAINS) {
         lappend chain_problems "$clock has [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : 0}] chains"
     }
 }
+# Balance within a domain: a synchronizer's two stages stay together, so chains may differ by two flops
+dict for {clock counts} $lengths {
+    set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+    if {$spread > 2} { lappend chain_problems "$clock chains differ by $spread flops" }
+}
 set flops_total [llength [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
 if {$chained != $flops_total} { lappend chain_problems "$chained of $flops_total flops chained" }
-verdict scan_chains [expr {![llength $chain_problems]}] "[llength $chain_problems] problems [lrange $chain_problems 0 2]"
+set longest [tcl::mathfunc::max {*}[concat {*}[dict values $lengths]]]
+verdict scan_chains [expr {![llength $chain_problems]}] \
+    "longest $longest of $::env(SCAN_MAX_LENGTH), [llength $chain_problems] problems [lrange $chain_problems 0 2]"
 
 puts "$passed passed, $failed failed, $open_items skipped"
 if {$failed} { exit 1 }

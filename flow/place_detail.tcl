@@ -1,20 +1,14 @@
-# Timing-driven global placement and the first repair
+# Detailed placement and the checks of the placed block
 source flow/common.tcl
-load_stage 3_1_scan
-set_dont_use $::env(DONT_USE_CELLS)
+load_stage 3_3_repair
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
-# First repair: slew, capacitance, fanout and long wires, scan_en's buffer tree among them
-estimate_parasitics -placement
-repair_design
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_stage 3_2_place
+report_stage 3_4_place
 
-# Checks of the constraints, the macros and the grid
+# Macros inside the core and apart
 set core [[ord::get_db_block] getCoreArea]
 set macro_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -30,10 +24,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     lappend macro_boxes $box
 }
-check_setup -verbose > $build/reports/3_2_place.check_setup.rpt
+
+# Constraints and grid
+check_setup -verbose > $build/reports/3_4_place.check_setup.rpt
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-save_stage 3_2_place
-write_verilog $build/3_2_place.v
+save_stage 3_4_place
+write_verilog $build/3_4_place.v

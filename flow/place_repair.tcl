@@ -1,0 +1,15 @@
+# Electrical and setup repair on the global placement
+source flow/common.tcl
+load_stage 3_2_global
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Slew, capacitance, fanout and long wires, scan_en's buffer tree among them
+repair_design
+
+# Setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+estimate_parasitics -placement
+report_stage 3_3_repair
+save_stage 3_3_repair
