@@ -115,13 +115,19 @@ module line_buffer #(
       end
     end
 
+  // Pixels go into their lanes by constant index, because a write at a variable offset comes back from Yosys
+  // as a negative-base part-select that Verilator reads wrongly in the netlist.
   always_ff @(posedge clk)
     if (write_valid && !pack_end)
-      pack_word[26*pack_lane[2:0] +: 26] <= write_pixel;
+      for (int lane = 0; lane < 8; lane++)
+        if (pack_lane[2:0] == 3'(lane))
+          pack_word[26*lane +: 26] <= write_pixel;
 
   always_comb begin
     write_data = {26'd0, pack_word};
-    write_data[26*pack_lane +: 26] = write_pixel;
+    for (int lane = 0; lane < 9; lane++)
+      if (pack_lane == 4'(lane))
+        write_data[26*lane +: 26] = write_pixel;
   end
 
   // port: line write, then line read, then the rate buffer

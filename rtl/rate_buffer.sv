@@ -152,11 +152,15 @@ module rate_buffer (
       head_fill <= head_fill + 2'd1;
     end
 
+  // Lanes are written by constant index here and in the staging word. A write at a variable offset comes back
+  // from Yosys as a part-select with a negative base, which Verilator reads wrongly in the netlist.
   always_ff @(posedge clk)
     if (head_capture)
       head_data[63:0] <= wr_data;
     else if (hold_push && head_valid && head_fill != 2'd3)
-      head_data[64*head_fill +: 64] <= wr_data;
+      for (int lane = 0; lane < 3; lane++)
+        if (head_fill == 2'(lane))
+          head_data[64*lane +: 64] <= wr_data;
 
   // accept side
   always_ff @(posedge clk)
@@ -321,7 +325,9 @@ module rate_buffer (
 
   always_ff @(posedge clk)
     if (hold_pop && hold_extension)
-      staging_data[64*hold_offset[1:0] +: 64] <= hold_data[0];
+      for (int lane = 0; lane < 4; lane++)
+        if (hold_offset[1:0] == 2'(lane))
+          staging_data[64*lane +: 64] <= hold_data[0];
 
   // extension read tracking and the cached line buffer word
   always_ff @(posedge clk)

@@ -379,10 +379,21 @@ module slice_engine
   logic [4:0]  emit_index;
   logic [3:0]  block_distance;
   logic [3:0]  group_distance;
+  logic [19:0] history_lanes;
+  logic [35:0] residual_y_lanes;
+  logic [35:0] residual_co_lanes;
+  logic [35:0] residual_cg_lanes;
 
   assign emit = advance && (emit_left != 2'd0);
   assign emit_phase = 2'd3 - emit_left;
-  assign emit_index = history_index[5*emit_phase +: 5];
+
+  // Between groups the phase is 3, one past the last lane, and the reconstruction still samples these fields.
+  // A zero lane 3 keeps that read inside the vectors, so that no reader fills in a value of its own.
+  assign history_lanes = {5'd0, history_index};
+  assign residual_y_lanes = {9'd0, residual_y};
+  assign residual_co_lanes = {9'd0, residual_co};
+  assign residual_cg_lanes = {9'd0, residual_cg};
+  assign emit_index = history_lanes[5*emit_phase +: 5];
 
   always_ff @(posedge gclk)
     if (!rst_n || clear) begin
@@ -475,8 +486,8 @@ module slice_engine
     .in_index         (emit_index),
     .in_distance      (distance),
     .in_midpoint      ({midpoint_cg, midpoint_co, midpoint_y}),
-    .in_residual      ({residual_cg[9*emit_phase +: 9], residual_co[9*emit_phase +: 9],
-                        residual_y[9*emit_phase +: 9]}),
+    .in_residual      ({residual_cg_lanes[9*emit_phase +: 9], residual_co_lanes[9*emit_phase +: 9],
+                        residual_y_lanes[9*emit_phase +: 9]}),
     .in_qlevel_y      (group_qlevel_y),
     .in_qlevel_chroma (group_qlevel_chroma),
     .in_above_center  (above_center),
