@@ -83,16 +83,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=stream +case=tu86",
+      "+test=stream +case=tu86,history,parity,truncated",
       "+test=stream +case=basic,ppschange +ready_random +ready_pct=85 +seed=7",
       "+test=flat +case=flatbusy",
-      "+test=stream +case=rclimit",
-      "+test=stream +case=parity,truncated",
+      "+test=stream +case=rclimit,tall",
+      "+test=stream +case=slicestart",
       "+test=overflow +case=overflow",
       "+test=core_reset +case=basic:basic:basic +ready_random +ready_pct=90 +seed=11",
       "+test=link_reset +case=basic:basic:basic",
       "+test=bus_reset +case=basic:basic:basic",
-      "+test=regs +case=refused"
+      "+test=regs +case=refused",
+      "+test=events +case=events +ready_random +ready_pct=85 +seed=5 +reset_after_clear=0"
     ]
   },
   "spec": "doc/plan.rst",

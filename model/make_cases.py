@@ -1,5 +1,6 @@
 """Writes the testbench cases under tests/cases/: link words in, expected DSI words out."""
 import argparse
+import contextlib
 import hashlib
 import shutil
 from dataclasses import dataclass, field
@@ -13,6 +14,12 @@ from model import dsc_codec as codec
 ORIGIN = "made by model/make_cases.py"
 WIDTH = 7680
 READY_LOW_BUDGET = 100
+
+# PPS packet bit flipped after its parity was computed
+FLIPPED_BIT = 8 * (5 + 5 * 3 + 1) + 2
+
+# The event table has no bit of its own for a decode error, so we expect it on rate_buffer_error.
+DECODE_ERROR_EVENT = "rate_buffer_error"
 
 
 # pictures, lines x 7680 x (R, G, B)
@@ -53,6 +60,25 @@ class FrameSpec:
     vblank: int = 3
     pps_line: int = 1
     seed: int = 0
+    bad_pps_line: int | None = None
+    start_held: bool = False
+    invalid_history: tuple | None = None
+    decode_errors: int = 0
+
+    def events(self):
+        """Events raised by this frame's blanking and start, and by its decode errors."""
+        found = set()
+        if self.pps_flip_bit is not None or self.bad_pps_line is not None:
+            found.add("pps_parity_error")
+        if self.start_held:
+            found.add("frame_start_dropped")
+        elif self.outcome == "refused":
+            found.add("pps_refused")
+        elif self.outcome == "mismatch":
+            found.add("frame_mismatch")
+        if self.decode_errors:
+            found.add(DECODE_ERROR_EVENT)
+        return found
 
 
 @dataclass
@@ -67,6 +93,45 @@ class Case:
     events_allowed: set = field(default_factory=set)
     workload: bool = False
     ready_low: bool = False
+    hold_after: int | None = None
+
+
+@contextlib.contextmanager
+def invalid_history_group(line):
+    """Makes the encoder send one history group whose last index selects an invalid entry.
+
+    The group is the first one in the given slice line that starts with exactly 18 valid entries. Its first two
+    pixels repeat entries, so the list keeps 18 entries, and the third pixel asks for index 19 (entry 18).
+    """
+    normal = codec.encode_group
+    state = dict(line=-1, done=False)
+
+    def forced(original, current, context, history, x0, qlevels, adjusted, flat_text, vector, starved=False):
+        if x0 == 0 and not starved:
+            state["line"] += 1
+        if starved or state["done"] or state["line"] != line or len(history.entries) != 18 or not history.before:
+            return normal(original, current, context, history, x0, qlevels, adjusted, flat_text, vector, starved)
+        state["done"] = True
+        above = context.above_pixels(x0) if context.above is not None else None
+        trial = history.copy()
+        pixels = []
+        for index, want_valid in ((1, True), (0, True), (19, False)):
+            pixel, valid = trial.lookup(index, above)
+            assert valid == want_valid, f"index {index} at x {x0 + len(pixels)}"
+            trial.update(pixel)
+            pixels.append(pixel)
+        for i, pixel in enumerate(pixels):
+            for c in range(3):
+                current[c][x0 + i] = pixel[c]
+        escape = codec.DEPTH[0] - qlevels[0] - adjusted[0] + 1
+        units = [flat_text + "1" * escape + format(1, "05b"), format(0, "05b"), format(19, "05b")]
+        return units, None, pixels, [False] * 3
+
+    codec.encode_group = forced
+    try:
+        yield state
+    finally:
+        codec.encode_group = normal
 
 
 def frame_chunks(spec):
@@ -77,7 +142,31 @@ def frame_chunks(spec):
         rng = np.random.default_rng(spec.seed)
         return [[rng.integers(0, 256, fields["chunk_size"], dtype=np.uint8).tobytes() for _ in range(4)]
                 for _ in range(fields["pic_height"])]
-    return codec.encode_frame(spec.picture, spec.pps)
+    chunks = codec.encode_frame(spec.picture, spec.pps)
+    if spec.invalid_history is None:
+        return chunks
+
+    # one slice coded again with the faulty group
+    column, line = spec.invalid_history
+    height = fields["slice_height"]
+    top = line - line % height
+    block = spec.picture[top:top + height, column * codec.SLICE_WIDTH:(column + 1) * codec.SLICE_WIDTH]
+    with invalid_history_group(line - top) as state:
+        slice_chunks = codec.encode_slice(block, fields)
+    assert state["done"], "no group starts with 18 history entries"
+    for y, chunk in enumerate(slice_chunks):
+        chunks[top + y][column] = chunk
+    return chunks
+
+
+def decode_errors(chunks, pps):
+    fields = codec.parse_pps(pps)
+    height = fields["slice_height"]
+    errors = 0
+    for top in range(0, fields["pic_height"], height):
+        for column in range(4):
+            errors += codec.decode_slice_detail([chunks[top + y][column] for y in range(height)], fields)[2]
+    return errors
 
 
 def build(case):
@@ -87,10 +176,13 @@ def build(case):
     spans = []
     for spec in case.frames:
         chunks = frame_chunks(spec)
+        spec.decode_errors = decode_errors(chunks, spec.pps) if spec.invalid_history else 0
         for index in range(spec.vblank):
             sdp = None
             if spec.send_pps and index == spec.pps_line:
                 sdp = dp_link.sdp_packet(spec.pps, spec.pps_flip_bit)
+            if index == spec.bad_pps_line:
+                sdp = dp_link.sdp_packet(spec.pps, FLIPPED_BIT)
             lines.append(dp_link.Line(vblank=True, sdp=sdp))
         first = len(lines)
         for index, line_chunks in enumerate(chunks):
@@ -102,9 +194,10 @@ def build(case):
             lines.append(dp_link.Line(vblank=False, data=data, length=length))
         spans.append((first, len(lines)))
 
-        # expected ports, straight from the decoder
+        # expected ports, straight from the decoder. A held frame's start is dropped at the link, and its PPS is
+        # one the core would refuse, so that the model sends nothing for it either.
         accepted, _ = codec.pps_supported(spec.pps)
-        if (spec.outcome == "refused") == accepted:
+        if (spec.outcome == "refused" or spec.start_held) == accepted:
             raise ValueError(f"{case.name}: PPS acceptance does not match outcome {spec.outcome}")
         if spec.outcome == "decoded":
             picture = np.asarray(codec.decode_frame(chunks, spec.pps), dtype=np.uint8)
@@ -140,9 +233,19 @@ def summary(case, words, expected, spans):
     frames, events, ports, lines = bridge.run(words, case.vc)
     assert ports[0] == expected[0] and ports[1] == expected[1], f"{case.name}: model mismatch"
     outcomes = [frame.outcome for frame in frames]
-    wanted = [spec.outcome for spec in case.frames if spec.outcome != "dropped"]
+    wanted = ["refused" if spec.start_held else spec.outcome for spec in case.frames
+              if spec.outcome != "dropped" or spec.start_held]
     assert outcomes == wanted, f"{case.name}: frames {outcomes}, wanted {wanted}"
-    assert case.events == events, f"{case.name}: events {events}"
+
+    # the bridge model knows neither held starts nor decode errors
+    frame_events = [spec.events() for spec in case.frames]
+    if any(spec.start_held for spec in case.frames):
+        events.add("frame_start_dropped")
+        if not any(spec.outcome == "refused" for spec in case.frames):
+            events.discard("pps_refused")
+    if any(spec.decode_errors for spec in case.frames):
+        events.add(DECODE_ERROR_EVENT)
+    assert case.events == events == set().union(*frame_events), f"{case.name}: events {events}"
 
     rows = [("case", case.name), ("made_by", "model/make_cases.py"), ("codec", "model/dsc_codec.py"),
             ("note", case.note), ("link_words", len(words)),
@@ -158,10 +261,13 @@ def summary(case, words, expected, spans):
         rows.append((f"frame{number}", f"{spec.outcome} lines {fields['pic_height']} "
                      f"slice_height {fields['slice_height']} bits_per_pixel {fields['bits_per_pixel']} "
                      f"chunk_size {fields['chunk_size']} active_link_words {spans[number][0]} {spans[number][1]}"))
+        rows.append((f"frame{number}_events", " ".join(sorted(frame_events[number])) or "none"))
     skipped = [str(number) for number, spec in enumerate(case.frames) if spec.outcome == "mismatch"]
     rows.append(("uncompared_frames", " ".join(skipped) or "none"))
     rows.append(("events", " ".join(sorted(case.events)) or "none"))
     rows.append(("events_allowed", " ".join(sorted(case.events_allowed)) or "none"))
+    if case.hold_after is not None:
+        rows.append(("ready_hold_after_frame", case.hold_after))
 
     # buffer peaks of the decoded frames
     decoded = [frame for frame in frames if frame.outcome == "decoded"]
@@ -199,7 +305,7 @@ def cases():
     rc_accepted, rc_over = codec.largest_accepted(slice_height=8, pic_height=8)
     delays = {name: codec.parse_pps(rc_over)[name] for name in ("initial_xmit_delay", "initial_dec_delay")}
     rc_refused = make(slice_height=2, pic_height=2, **delays)
-    flip = 8 * (5 + 5 * 3 + 1) + 2
+    refused_line = make(slice_height=1, pic_height=1, bits_per_component=10)
     return [
         Case("basic", "one frame of one 2-line slice, no fill, no skew", framing,
              [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 1))]),
@@ -238,10 +344,30 @@ def cases():
               FrameSpec(make(slice_height=2, pic_height=2), texture(2, 1), vblank=10)]),
         Case("parity", "a PPS with one flipped bit (frame dropped), a good frame, a frame with no PPS (dropped)",
              framing,
-             [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 14), "dropped", pps_flip_bit=flip),
+             [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 14), "dropped", pps_flip_bit=FLIPPED_BIT),
               FrameSpec(make(slice_height=2, pic_height=2), texture(2, 15)),
               FrameSpec(make(slice_height=2, pic_height=2), texture(2, 16), "dropped", send_pps=False)],
              events={"pps_parity_error"}),
+        Case("tall", "one 33-line frame of one slice, lines every 486 link clocks (1920 core cycles)",
+             dp_link.Framing(period=486),
+             [FrameSpec(make(slice_height=33, pic_height=33), texture(33, 17))]),
+        Case("slicestart", "three 2-line slices of noise in each column, lines every 486 link clocks (1920 core "
+             "cycles), so that every engine starts its next slice as soon as the last one ends",
+             dp_link.Framing(period=486), [FrameSpec(make(slice_height=2, pic_height=6), noise(6, 24))]),
+        Case("history", "a 2-line frame whose slice 1 line 1 has a history group that selects an invalid entry "
+             "after two repeated pixels, with 18 entries in the list", framing,
+             [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 18), invalid_history=(1, 1))],
+             events={DECODE_ERROR_EVENT}),
+        Case("events", "three 1-line frames each with a bad PPS packet and then a refused one, a good frame, a frame "
+             "whose start comes while the bench holds both ports after the good frame (start dropped), and a good "
+             "frame", framing,
+             [FrameSpec(refused_line, None, "refused", bad_pps_line=1, pps_line=2, seed=30 + number)
+              for number in range(3)]
+             + [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 19)),
+                FrameSpec(make(slice_height=2, pic_height=2, bits_per_component=10), None, "dropped", start_held=True,
+                          seed=33),
+                FrameSpec(make(slice_height=2, pic_height=2), texture(2, 20), vblank=5)],
+             hold_after=3, events={"pps_parity_error", "pps_refused", "frame_start_dropped"}),
     ]
 
 

@@ -7,6 +7,8 @@ module apure_dsc_tb;
   localparam real RESET_HOLD = 20.0;
   localparam real BUS_DRIVE = 1.0;
   localparam real LINK_DRIVE = 1.0;
+  localparam int EVENT_CHECK_WORDS = 100;
+  localparam int HOLD_AFTER_START_WORDS = 100;
 
   localparam logic [8:0] SYMBOL_BS = 9'h1BC;
   localparam logic [5:0] TYPE_VSYNC = 6'h01;
@@ -329,6 +331,9 @@ module apure_dsc_tb;
   // case facts gathered over the parts of a run's case
   logic [31:0] want_events;
   logic [31:0] allowed_events;
+  logic [31:0] frame_events[$];
+  int hold_frame;
+  int first_counted;
   int pps_lines;
   int pps_slice_height;
   int pps_bits_per_pixel;
@@ -372,7 +377,10 @@ module apure_dsc_tb;
     int chunk_size;
     int frames;
     frames = case_int("frames", 0);
+    if (case_keys.exists("ready_hold_after_frame"))
+      hold_frame = link_outcome.size() + case_int("ready_hold_after_frame", 0);
     for (int f = 0; f < frames; f++) begin
+      frame_events.push_back(event_bits(case_text($sformatf("frame%0d_events", f), "none")));
       outcome = "decoded";
       if ($sscanf(case_text($sformatf("frame%0d", f), "decoded"), "%s lines %d slice_height %d bits_per_pixel %d chunk_size %d",
                   outcome, lines, slice_height, bits_per_pixel, chunk_size) != 5)
@@ -769,7 +777,7 @@ module apure_dsc_tb;
     foreach (link_outcome[f]) begin
       if (link_outcome[f] == DECODED)
         decoded++;
-      if (link_outcome[f] == REFUSED)
+      if (link_outcome[f] == REFUSED && f >= first_counted)
         refused++;
     end
 
@@ -963,6 +971,70 @@ module apure_dsc_tb;
     check_value("IRQ_STATUS after the clear has crossed", reads[0], 32'h0, EVENTS_ALL);
   endtask
 
+  // Both ports are held from a frame's end until the next frame has started on
+  // the link. The core cannot have sent the held frame's last lines by then, so
+  // its frame-end handshake is still open and that start must be dropped. The
+  // hold ends long before the 16,384-cycle limit, so the held frame still goes
+  // out in full.
+  task automatic hold_ready_after(int f);
+    wait (link_position >= link_active_end[f]);
+    hold_low[0] = 1'b1;
+    hold_low[1] = 1'b1;
+    wait (link_position >= link_active_start[f + 1] + HOLD_AFTER_START_WORDS);
+    hold_low[0] = 1'b0;
+    hold_low[1] = 1'b0;
+  endtask
+
+  // Each link frame's own events, read once its blanking's PPS packets and its
+  // start have been judged, then a clear of the other bits and of its own.
+  // With +reset_after_clear=F the core is reset +reset_delay hclk cycles after
+  // frame F's clear, while that clear is still crossing. Later events of the
+  // same kind must still show.
+  task automatic frame_event_checks();
+    logic [31:0] reads[$];
+    logic [31:0] events;
+    int reset_frame;
+    int reset_delay;
+    reset_frame = -1;
+    reset_delay = 1;
+    void'($value$plusargs("reset_after_clear=%d", reset_frame));
+    void'($value$plusargs("reset_delay=%d", reset_delay));
+    foreach (frame_events[f]) begin
+      wait (link_position >= link_active_start[f] + EVENT_CHECK_WORDS);
+      events = frame_events[f];
+      bus_access({read_op(REG_IRQ_STATUS)}, reads);
+      check_value($sformatf("IRQ_STATUS in link frame %0d", f), reads[0], events, EVENTS_ALL);
+      wait_bus_cycles(4);
+      if (irq !== (events != 0))
+        fail($sformatf("irq %b in link frame %0d with IRQ_STATUS %08h", irq, f, events));
+      if (events == 0)
+        continue;
+
+      bus_access({write_op(REG_IRQ_STATUS, ~events & EVENTS_ALL), read_op(REG_IRQ_STATUS),
+                  write_op(REG_IRQ_STATUS, events), read_op(REG_IRQ_STATUS)}, reads);
+      check_value($sformatf("IRQ_STATUS in link frame %0d after a clear of the other bits", f), reads[0], events,
+                  EVENTS_ALL);
+      check_value($sformatf("IRQ_STATUS in link frame %0d after its clear", f), reads[1], 32'h0, EVENTS_ALL);
+      if (f == reset_frame) begin
+        wait_bus_cycles(reset_delay);
+        #(BUS_DRIVE);
+        core_rst_n = 1'b0;
+        #(RESET_HOLD);
+        @(posedge hclk);
+        #(BUS_DRIVE);
+        core_rst_n = 1'b1;
+        first_counted = f + 1;
+        wait_status(32'h3, 32'h3, 5000.0, "core_up after the core reset");
+      end
+      wait_bus_cycles(40);
+      bus_access({read_op(REG_IRQ_STATUS)}, reads);
+      check_value($sformatf("IRQ_STATUS in link frame %0d once the clear has crossed", f), reads[0], 32'h0,
+                  EVENTS_ALL);
+      if (irq !== 1'b0)
+        fail($sformatf("irq still high in link frame %0d after the clear", f));
+    end
+  endtask
+
   // register map
   task automatic register_map_test();
     logic [11:0] writable[4];
@@ -1075,6 +1147,9 @@ module apure_dsc_tb;
     expected[0].delete();
     expected[1].delete();
     link_outcome.delete();
+    frame_events.delete();
+    hold_frame = -1;
+    first_counted = 0;
     want_events = 0;
     allowed_events = 0;
     pps_lines = 0;
@@ -1134,11 +1209,16 @@ module apure_dsc_tb;
     fork
       play_link();
     join_none
+    if (hold_frame >= 0)
+      fork
+        hold_ready_after(hold_frame);
+      join_none
     case (test_name)
       "core_reset": core_reset_in(disturbed);
       "link_reset": link_reset_in(disturbed);
       "bus_reset": bus_reset_in(disturbed);
       "overflow": overflow_in(disturbed);
+      "events": frame_event_checks();
       default: ;
     endcase
     finish_stream();
@@ -1148,6 +1228,7 @@ module apure_dsc_tb;
     case (test_name)
       "core_reset", "link_reset", "bus_reset": allowed_events |= EVENTS_ABANDON;
       "overflow": allowed_events = 32'h0;
+      "events": want_events = 32'h0;  // every frame's events are cleared by now
       default: ;
     endcase
     check_end_registers(want_events, allowed_events, disturbed < 0);
