@@ -222,9 +222,13 @@ first. At that point the core discards what is left in the FIFO and closes the f
 ``dsi_abort`` is raised. The next frame's packets follow it on the same port, so a Vsync Start never overtakes
 the end of the previous frame. A frame whose bytes all arrive and whose ports are not held off is always sent in
 full. A frame cut short (fewer lines or bytes than its PPS gives) raises ``frame_mismatch`` and usually
-``dsi_abort`` too. The next frame start must come at least 17,000 core cycles after the frame end, which the
-product's vertical blanking of over 600 line times always allows. A frame start that comes earlier is dropped and
-raises ``frame_start_dropped``.
+``dsi_abort`` too. A frame start is dropped, and raises ``frame_start_dropped``, only while a handshake is still
+open. The frame-end handshake closes at most 16,544 core cycles after the frame end, so a frame start that comes
+17,000 core cycles or more after it is always taken, which the product's vertical blanking of over 600 line times
+always allows. When the drain ends early, because every line has been sent, an earlier start is taken too. A
+dropped start is not a refusal, so it neither raises ``pps_refused`` nor counts in ``REFUSED_COUNT``.
+
+The delay from the link to the DSI ports is not specified. It follows the rate model and the engines' stagger.
 
 Registers
 ---------
@@ -335,7 +339,8 @@ that the previous transfer wrote returns the value just written, because ``hwdat
    * - 5
      - ``rate_buffer_error``
      - core
-     - a rate buffer overflowed, or an engine ran out of bits past the rate model
+     - a rate buffer overflowed, an engine ran out of bits past the rate model, or an engine found a code that the
+       codec subset does not allow (for example a history index to an entry that is not valid yet)
    * - 6
      - ``lane_skew_error``
      - link
