@@ -27,19 +27,31 @@ define synth_unit
 	  || (tail -30 $(1)/synth.log; exit 1)
 endef
 
-# Equivalence of the last layout netlist with the RTL. eqcheck refuses paths through links and inputs in
-# its own folder, so it runs in the build folder's real path with the inputs one level down.
+# Equivalence of a layout netlist with the RTL, the placed one unless EQ_NETLIST names another. eqcheck
+# refuses paths through links and inputs in its own folder, so it runs in the build folder's real path with
+# the inputs one level down.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 comma := ,
 empty :=
 space := $(empty) $(empty)
 .PHONY: equivalence
-equivalence: $(BUILD)/3_4_place.v
+EQ_NETLIST ?= $(BUILD)/3_4_place.v
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top apure_dsc $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
-	python3 tools/eq_netlist.py $(BUILD)/3_4_place.v > $(EQ_DIR)/in/net.v
+	python3 tools/eq_netlist.py $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(realpath $(BUILD))/synth/stages $(EQ_DIR)/in/stages
 	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
 	echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIBS)))]" >> $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+
+# Four-state reset check: the simulator runs tb/reset_x_tb.sv on the RTL, with the kit's sequential cell models
+# for the clock gate, and fails on any unknown control output after reset.
+RESET_CHECK_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: reset-check
+reset-check:
+	mkdir -p $(BUILD)/reset_check
+	poppy sim $(RTL_FILES) tb/macros/*.v $(RESET_CHECK_CELLS) tb/reset_x_tb.sv --top reset_x_tb \
+	  > $(BUILD)/reset_check/run.log 2>&1 || (tail -20 $(BUILD)/reset_check/run.log; exit 1)
+	grep "RESET CHECK PASS" $(BUILD)/reset_check/run.log
