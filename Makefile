@@ -16,7 +16,7 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: synth synth-engine floorplan place ci-flow check-floorplan clean-layout picture FORCE
+.PHONY: synth synth-engine floorplan place cts groute route clocks ci-flow check-floorplan clean-layout picture FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -84,6 +84,42 @@ $(BUILD)/3_4_place.odb: $(call stamp,3_4_place)
 
 $(BUILD)/3_4_place.v $(BUILD)/3_4_place.def: $(BUILD)/3_4_place.odb
 
+# Clock trees, then setup and hold repair at SS and FF
+cts: $(BUILD)/4_cts.odb
+
+$(eval $(call stamp_rule,4_cts,$(BUILD)/3_4_place.odb $(SDC_FILE) flow/common.tcl flow/corners.tcl flow/cts.tcl,\
+	$(LAYOUT_SETTINGS) FAST_LIB_FILES DONT_USE_CELLS CLOCK_WIRE_LAYER CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
+$(BUILD)/4_cts.odb: $(call stamp,4_cts)
+	$(call pnr_run,flow/cts.tcl,$(LOGS)/4_cts.log)
+
+$(BUILD)/4_cts.def: $(BUILD)/4_cts.odb
+
+# Global route and repair on its parasitics
+groute: $(BUILD)/5_1_grt.odb
+
+$(eval $(call stamp_rule,5_1_grt,$(BUILD)/4_cts.odb $(SDC_FILE) flow/common.tcl flow/corners.tcl flow/route_global.tcl,\
+	$(LAYOUT_SETTINGS) FAST_LIB_FILES DONT_USE_CELLS CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
+$(BUILD)/5_1_grt.odb: $(call stamp,5_1_grt)
+	$(call pnr_run,flow/route_global.tcl,$(LOGS)/5_1_grt.log)
+
+# Detailed route, then timing on extracted parasitics
+route: $(BUILD)/5_2_route.odb
+
+$(eval $(call stamp_rule,5_2_route,$(BUILD)/5_1_grt.odb $(SDC_FILE) flow/common.tcl flow/corners.tcl flow/route_detail.tcl,\
+	$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT))
+$(BUILD)/5_2_route.odb: $(call stamp,5_2_route)
+	$(call pnr_run,flow/route_detail.tcl,$(LOGS)/5_2_route.log)
+
+$(BUILD)/5_2_route.def $(BUILD)/5_2_route.v: $(BUILD)/5_2_route.odb
+
+# Latency, skew and port-register arrivals of a stage behind the tree (CLOCK_STAGE, default 4_cts)
+CLOCK_STAGE ?= 4_cts
+clocks: $(BUILD)/$(CLOCK_STAGE).odb
+	CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) -log $(LOGS)/$(CLOCK_STAGE).clocks.log scripts/clock_report.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(LOGS)/$(CLOCK_STAGE).clocks.log; exit 1)
+	cat $(BUILD)/reports/$(CLOCK_STAGE).clocks.rpt
+
 ci-flow: place
 	python3 scripts/check_flow_logs.py $(LOGS)
 
@@ -91,7 +127,7 @@ check-floorplan: place
 	$(PNR) scripts/check_floorplan.tcl
 
 clean-layout:
-	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/stamps/2_*.md5 $(BUILD)/stamps/3_*.md5
+	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/stamps/[2-5]_*.md5
 
 # Picture of the placement
 picture: doc/layout_placed.png

@@ -59,3 +59,20 @@ export SCAN_MAX_LENGTH = 2500
 # Placement
 export PLACE_DENSITY = 0.60
 export SETUP_SLACK_MARGIN = 0
+
+# Clock trees
+# Skew is bounded for the port registers, which must stay within 30 ps of the mean arrival. The hold margin
+# covers flat timing at the top, which read hold inside a block 4 to 6 ps worse than alone.
+export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 30
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# Clock trunks keep to M5 and M6, the layers that the tree was priced on. The lower layers carry the pin
+# access, so they give up more of their capacity.
+export CLOCK_ROUTING_LAYERS = M5-M6
+export ROUTING_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.1
+
+# Detailed route
+# The time limit ends a stuck route with its violations listed rather than running on.
+export ROUTE_TIME_LIMIT = 7200

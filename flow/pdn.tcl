@@ -68,12 +68,16 @@ foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet
 puts "removed $removed M7 shapes beside reserved tracks"
 
 # M8 straps
-# The generator can't join M8 straps to rails that run the same way, so they are drawn here. Each one is
-# cut for 0.2 um around every M9 strap of the other net, where that net's stacks pass down to its rails.
-# The M8 to M9 vias are single cuts on a 0.228 um grid, off the stack's own column.
+# The generator can't join M8 straps to rails that run the same way, so they are drawn here. Each strap is
+# cut 50 nm clear of every M8 pad that the other net's stacks leave on their way down to the rails. Cutting
+# only around the other net's M9 strap centres left stacks beside the macro halos under the strap (170
+# VDD to VSS shorts) and 6 nm beside the others. Pads of the strap's own net that stick out of it are
+# joined to it at least one 40 nm step past its edge, and the M8 to M9 vias are single cuts on a 0.228 um
+# grid, off the stack's own column and clear of its cuts.
 set block [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
+set v8 [[ord::get_db_tech] findLayer V8]
 set via89 [[ord::get_db_tech] findVia VIA89]
 proc strap_centres {net layer} {
     set centres {}
@@ -91,29 +95,96 @@ set vss [$block findNet VSS]
 dict set m9_centres VDD [strap_centres $vdd $m9]
 dict set m9_centres VSS [strap_centres $vss $m9]
 set half [ord::microns_to_dbu [expr {$strap_width / 2}]]
-set gap [ord::microns_to_dbu 0.1]
+set clearance [ord::microns_to_dbu 0.05]
+set step [ord::microns_to_dbu 0.04]
 set cut_step [ord::microns_to_dbu 0.228]
 set x_low [ord::microns_to_dbu $core_llx]
 set x_high [ord::microns_to_dbu $core_urx]
-foreach {net other first} [list $vdd VSS 2.0 $vss VDD [expr {2.0 + $strap_pitch / 2}]] {
-    set swire [odb::dbSWire_create $net ROUTED]
-    for {set y [expr {$core_lly + $first}]} {$y + $strap_width / 2 < $core_ury} {set y [expr {$y + $strap_pitch}]} {
-        set yc [ord::microns_to_dbu $y]
-        set ends [concat [lmap x [dict get $m9_centres $other] { expr {$x - $gap} }] $x_high]
-        set start $x_low
-        foreach end $ends {
-            # A piece with no strap of its own net above it would float.
-            set own [lmap x [dict get $m9_centres [$net getName]] { expr {$x > $start && $x < $end ? $x : [continue]} }]
-            if {[llength $own]} {
-                odb::dbSBox_create $swire $m8 $start [expr {$yc - $half}] $end [expr {$yc + $half}] STRIPE
+set y_first [ord::microns_to_dbu [expr {$core_lly + 2.0}]]
+set row_pitch [ord::microns_to_dbu [expr {$strap_pitch / 2}]]
+
+# Stack shapes by strap row
+# Straps of both nets alternate every half pitch, so each small M8 or V8 shape is filed under the nearest
+# strap row and the two beside it.
+proc file_stack_shapes {net layer} {
+    set rows {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+            foreach shape $shapes {
+                if {[$shape getTechLayer] ne $layer || [$shape getDX] >= [ord::microns_to_dbu 1.0]} continue
+                set row [expr {round(double(([$shape yMin] + [$shape yMax]) / 2 - $::y_first) / $::row_pitch)}]
+                foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+                    dict lappend rows $near [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
             }
-            set start [expr {$end + 2 * $gap}]
         }
-        foreach x [dict get $m9_centres [$net getName]] {
+    }
+    return $rows
+}
+dict set pads VDD [file_stack_shapes $vdd $m8]
+dict set pads VSS [file_stack_shapes $vss $m8]
+dict set cuts VDD [file_stack_shapes $vdd $v8]
+dict set cuts VSS [file_stack_shapes $vss $v8]
+proc row_shapes {shapes net row} {
+    expr {[dict exists $shapes $net $row] ? [dict get $shapes $net $row] : {}}
+}
+
+foreach {net other first} [list $vdd VSS 0 $vss VDD 1] {
+    set own [$net getName]
+    set swire [odb::dbSWire_create $net ROUTED]
+    for {set row $first} {$y_first + $row * $row_pitch + $half < [ord::microns_to_dbu $core_ury]} {incr row 2} {
+        set yc [expr {$y_first + $row * $row_pitch}]
+        set low [expr {$yc - $half}]
+        set high [expr {$yc + $half}]
+
+        # Pieces between the other net's pads
+        set gaps {}
+        foreach pad [row_shapes $pads $other $row] {
+            lassign $pad pad_xl pad_yl pad_xh pad_yh
+            if {$pad_yh + $clearance <= $low || $pad_yl - $clearance >= $high} continue
+            lappend gaps [list [expr {$pad_xl - $clearance}] [expr {$pad_xh + $clearance}]]
+        }
+        set start $x_low
+        foreach gap [concat [lsort -integer -index 0 $gaps] [list [list $x_high $x_high]]] {
+            lassign $gap gap_low gap_high
+            # A piece with no strap of its own net above it would float.
+            set above [lmap x [dict get $m9_centres $own] { expr {$x > $start && $x < $gap_low ? $x : [continue]} }]
+            if {$gap_low > $start && [llength $above]} {
+                odb::dbSBox_create $swire $m8 $start $low $gap_low $high STRIPE
+            }
+            set start [expr {max($start, $gap_high)}]
+        }
+
+        # Own pads that stick out
+        foreach pad [row_shapes $pads $own $row] {
+            lassign $pad pad_xl pad_yl pad_xh pad_yh
+            if {$pad_yh + $step <= $low || $pad_yl - $step >= $high} continue
+            if {$pad_yl < $low} {
+                odb::dbSBox_create $swire $m8 $pad_xl [expr {min($pad_yl, $low - $step)}] $pad_xh $low STRIPE
+            }
+            if {$pad_yh > $high} {
+                odb::dbSBox_create $swire $m8 $pad_xl $high $pad_xh [expr {max($pad_yh, $high + $step)}] STRIPE
+            }
+        }
+
+        # M8 to M9 cuts
+        set stack_cuts [row_shapes $cuts $own $row]
+        foreach x [dict get $m9_centres $own] {
             for {set column -3} {$column <= 3} {incr column} {
                 if {$column == 0} continue
-                for {set row -3} {$row <= 3} {incr row} {
-                    odb::dbSBox_create $swire $via89 [expr {$x + $column * $cut_step}] [expr {$yc + $row * $cut_step}] STRIPE
+                set cut_x [expr {$x + $column * $cut_step}]
+                for {set line -3} {$line <= 3} {incr line} {
+                    set cut_y [expr {$yc + $line * $cut_step}]
+                    set clear 1
+                    foreach cut $stack_cuts {
+                        lassign $cut cut_xl cut_yl cut_xh cut_yh
+                        if {abs(($cut_xl + $cut_xh) / 2 - $cut_x) < $cut_step && abs(($cut_yl + $cut_yh) / 2 - $cut_y) < $cut_step} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {$clear} { odb::dbSBox_create $swire $via89 $cut_x $cut_y STRIPE }
                 }
             }
         }

@@ -10,3 +10,9 @@ gated_repaired,2026-12-20,RTL,400x250,detailed placement,139231,6.5,2143.2,1651.
 clock_gating_b,2026-12-20,RTL (later),,synthesis,133036,-31 (estimate),,,,,,,39166.5,,,clock_gating.rst
 gated_global_b,2026-12-20,RTL (later),400x250,global placement,140000,-120.7,2073.0,1578.7,-223.7,-5.2,0.0990,not run,22159.5,42.29,4.60,placement_repair.rst
 gated_repaired_b,2026-12-20,RTL (later),400x250,detailed placement,139478,-29.8,2040.9,1616.0,-70.1,-5.2,,not run,22093.2,42.22,4.15,placement_repair.rst
+tree_first,2026-12-20,RTL (later),400x250,clock tree,161708,-34.8,2106.1,1605.1,-301362.5,2.1,,not run,24307.6,44.44,5.39,clock_tree.rst
+clock_tree,2026-12-20,RTL (later),400x250,clock tree,156722,33.6,2038.0,1606.9,0.0,9.7,,not run,23754.3,43.88,5.15,clock_tree.rst
+groute_first,2026-12-20,RTL (later),400x250,global route,160113,27.1,2029.1,1616.3,0.0,10.1,1 track,not run,,44.17,5.04,global_route.rst
+global_route,2026-12-20,RTL (later),400x250,global route,160106,27.9,2029.4,1616.3,0.0,10.0,0,not run,24044.4,44.17,5.04,global_route.rst
+route_first,2026-12-20,RTL (later),400x250,detailed route,160106,29.3,2053.8,1627.4,0.0,6.4,,13065,24044.4,44.17,5.04,detailed_route.rst
+detailed_route,2026-12-20,RTL (later),400x250,detailed route,160106,29.3,2053.8,1627.4,0.0,6.4,,637,24044.4,44.17,5.04,detailed_route.rst
