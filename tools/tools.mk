@@ -55,3 +55,10 @@ reset-check:
 	poppy sim $(RTL_FILES) tb/macros/*.v $(RESET_CHECK_CELLS) tb/reset_x_tb.sv --top reset_x_tb \
 	  > $(BUILD)/reset_check/run.log 2>&1 || (tail -20 $(BUILD)/reset_check/run.log; exit 1)
 	grep "RESET CHECK PASS" $(BUILD)/reset_check/run.log
+
+# Scan shift: the simulator runs tb/scan_shift_tb.sv on a layout netlist with the kit's cell models, timing off.
+# shift_sim CELL_MODELS, NETLIST, CHAIN_FILE, LOG
+define shift_sim
+	poppy sim -nospecify --threads 4 --timescale 1ns/1ps --top scan_shift_tb $(foreach model,$(1),-v $(model)) \
+	  tb/macros/*.v $(2) tb/scan_shift_tb.sv +chains=$(3) > $(4) 2>&1 || (grep -v '^PASS' $(4) | tail -30; exit 1)
+endef
