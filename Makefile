@@ -138,3 +138,20 @@ doc/layout_placed.png: $(BUILD)/3_4_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/picture_large.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 	convert $(BUILD)/picture_large.png -filter Box -resize $(PICTURE_WIDTH)x $@
+
+# Scan shift through every chain of a layout netlist (the placed one unless SCAN_NETLIST names another)
+SCAN_NETLIST ?= $(BUILD)/3_4_place.v
+SCAN_CHAIN_FILE ?= $(BUILD)/scan_lengths.txt
+SCAN_CHECK_DIR ?= $(BUILD)/scan_check
+STDCELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+$(BUILD)/scan_lengths.txt: $(BUILD)/3_1_scan.odb scripts/scan_lengths.tcl
+	$(call pnr_run,scripts/scan_lengths.tcl,$(LOGS)/scan_lengths.log)
+
+.PHONY: scan-check
+scan-check: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
+	mkdir -p $(SCAN_CHECK_DIR)
+	python3 scripts/vt_cells.py $(STDCELL_MODELS) > $(SCAN_CHECK_DIR)/vt_cells.v
+	$(call shift_sim,$(STDCELL_MODELS) $(SCAN_CHECK_DIR)/vt_cells.v,$(SCAN_NETLIST),$(SCAN_CHAIN_FILE),$(SCAN_CHECK_DIR)/run.log)
+	grep -E 'chains shift|shift cycles|passed,' $(SCAN_CHECK_DIR)/run.log
+	grep "SCAN CHECK PASS" $(SCAN_CHECK_DIR)/run.log
