@@ -1,5 +1,5 @@
 // Rate buffer: a ring of 424 eight-byte units, 0 to 255 in the 256x64 and 256 to 423 in words 214 to 255 of the
-// line buffer. The write side marks where each slice starts and keeps the next slice's first 24 bytes aside; the
+// line buffer. The write side marks where each slice starts and keeps the next slice's first 32 bytes aside; the
 // read side jumps to the mark once the decoder has taken its last word of the old slice, so the zero fill is never
 // read and slices run back to back. Fetched units go into a 32-byte window whose first three 6-byte groups are the
 // next mux words.
@@ -130,10 +130,12 @@ module rate_buffer (
       marker_count <= marker_count + 3'(marker_push && !marker_lost) - 3'(marker_pop);
     end
 
-  // head of the next slice. A slice that arrives while another one still waits to start gets no head and starts
-  // from the window instead, three cycles later.
-  logic [191:0] head_data;
-  logic [1:0]   head_fill;
+  // head of the next slice. Its fourth unit goes into the window at the jump, so group 0 finds its three words
+  // even when the slice's first fetches go through the line buffer port, at two cycles for each new word. A slice
+  // that arrives while another one still waits to start gets no head and starts from the window instead, three
+  // cycles later.
+  logic [255:0] head_data;
+  logic [2:0]   head_fill;
   logic         head_valid;
   logic         head_capture;
 
@@ -145,11 +147,11 @@ module rate_buffer (
       head_fill <= '0;
     end else if (head_capture) begin
       head_valid <= 1'b1;
-      head_fill <= 2'd1;
+      head_fill <= 3'd1;
     end else if (marker_pop) begin
       head_valid <= 1'b0;
-    end else if (hold_push && head_valid && head_fill != 2'd3) begin
-      head_fill <= head_fill + 2'd1;
+    end else if (hold_push && head_valid && head_fill != 3'd4) begin
+      head_fill <= head_fill + 3'd1;
     end
 
   // Lanes are written by constant index here and in the staging word. A write at a variable offset comes back
@@ -157,9 +159,9 @@ module rate_buffer (
   always_ff @(posedge clk)
     if (head_capture)
       head_data[63:0] <= wr_data;
-    else if (hold_push && head_valid && head_fill != 2'd3)
-      for (int lane = 0; lane < 3; lane++)
-        if (head_fill == 2'(lane))
+    else if (hold_push && head_valid && head_fill != 3'd4)
+      for (int lane = 1; lane < 4; lane++)
+        if (head_fill == 3'(lane))
           head_data[64*lane +: 64] <= wr_data;
 
   // accept side
@@ -359,10 +361,10 @@ module rate_buffer (
   logic       fast_jump;
 
   // a read still in flight for the old slice is dropped by the jump
-  assign jump = (read_state == READ_IDLE) && (marker_count != 3'd0) && (!head_valid || head_fill == 2'd3);
+  assign jump = (read_state == READ_IDLE) && (marker_count != 3'd0) && (!head_valid || head_fill == 3'd4);
   assign fast_jump = head_valid;
   assign marker_pop = slice_begin;
-  assign head_end_addr = (marker_addr[0] >= 9'(UNITS - 3)) ? marker_addr[0] - 9'(UNITS - 3) : marker_addr[0] + 9'd3;
+  assign head_end_addr = (marker_addr[0] >= 9'(UNITS - 4)) ? marker_addr[0] - 9'(UNITS - 4) : marker_addr[0] + 9'd4;
 
   always_ff @(posedge clk)
     if (!rst_n || clear) begin
@@ -379,8 +381,8 @@ module rate_buffer (
       end else if (jump) begin
         read_state <= READ_ACTIVE;
         fetch_addr <= fast_jump ? head_end_addr : marker_addr[0];
-        fetched_total <= marker_total[0] + (fast_jump ? 16'd3 : 16'd0);
-        fetch_chunk_unit <= fast_jump ? 13'd3 : 13'd0;
+        fetched_total <= marker_total[0] + (fast_jump ? 16'd4 : 16'd0);
+        fetch_chunk_unit <= fast_jump ? 13'd4 : 13'd0;
         fetch_line <= '0;
       end else if (fetch_take || (fetch_push_now && fetch_exhausted)) begin
         if (fetch_take) begin
@@ -416,7 +418,7 @@ module rate_buffer (
     if (clear || slice_finish)
       window_next = '0;
     else if (jump)
-      window_next = fast_jump ? 6'd6 : 6'd0;
+      window_next = fast_jump ? 6'd14 : 6'd0;
     else
       window_next = window_after_pop + (window_push ? 6'd8 : 6'd0);
 
@@ -432,7 +434,7 @@ module rate_buffer (
 
   always_ff @(posedge clk)
     if (jump) begin
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < 14; i++)
         window[i] <= head_data[8*(18 + i) +: 8];
     end else begin
       for (int i = 0; i < 32; i++) begin
