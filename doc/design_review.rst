@@ -124,11 +124,11 @@ run does not pass yet is marked *open* there, with the run's state in the README
        first routed cell area. ``NUM_ENGINES`` stays 4.
      - sign-off ``size``; the synthesis records in ``runs/``; the floorplan check of utilization
    * - R14
-     - The RTL holds 27,740 flops on ``core_clk`` (about 31,000 in all), so 12 chains of at most 1,000 flops cannot
+     - The RTL holds 27,999 flops on ``core_clk`` (30,450 in all), so 12 chains of at most 1,000 flops cannot
        hold them.
      - serious
      - Chains of at most 2,500 flops, balanced within each clock domain, with the split of 12, 3 and 1 kept. A core
-       chain holds 2,312 flops and takes 23 us to shift at 100 MHz. A second look counted 31,700 flops on
+       chain holds 2,334 flops and takes 24 us to shift at 100 MHz. A second look counted 31,700 flops on
        ``core_clk`` and asked for 13 core chains, but that count held every domain's flops. The split is fixed
        before the base revision, because the north pins keep their order in the shortened outline.
      - the floorplan check of chains (length and balance); the scan shift simulation through every chain

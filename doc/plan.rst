@@ -282,8 +282,8 @@ Test
 
 Full scan with 16 chains, each within one clock domain (12 on ``core_clk``, 3 on ``lnk_clk``, 1 on ``hclk``),
 balanced within each domain, of at most 2,500 flops each. The plan first allowed 1,000 flops, but the RTL holds
-27,740 flops on ``core_clk`` (each engine keeps its rate buffer's staging words, the line buffer's read-ahead and the
-history in flops), so a core chain holds 2,312 flops and takes 23 us to shift at 100 MHz. The split is fixed before
+27,999 flops on ``core_clk`` (each engine keeps its rate buffer's staging words, the line buffer's read-ahead and the
+history in flops), so a core chain holds 2,334 flops and takes 24 us to shift at 100 MHz. The split is fixed before
 the base revision, because the north pins keep their order in the shortened outline. In shift mode
 the tester drives all three clock ports at 100 MHz in phase. ``scan_en``
 selects shift, and ``test_mode`` bypasses the reset synchronizers and holds the FIFO macros' enables off. Leaving

@@ -17,11 +17,11 @@ The macro x positions and the north and south pin spans stretch with the width. 
 45 um link band, the north-east reorder buffer stays flush with the east edge, and west and east pins stay
 below 160 um.
 
-=============  ===========  ====================  =====================
-Outline        Core (um2)   Utilization           Result
-=============  ===========  ====================  =====================
-310 x 194      60,183       72.5% at floorplan    not placeable
+=============  ===========  =====================  ===========================
+Outline        Core (um2)   Utilization            Result
+=============  ===========  =====================  ===========================
+310 x 194      60,183       72.5% at floorplan     not placeable
 400 x 250      100,003      47.3% after placement  placed, see the next record
-=============  ===========  ====================  =====================
+=============  ===========  =====================  ===========================
 
 The shortened revision takes its strip off this outline's north edge, for 56%.
