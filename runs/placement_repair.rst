@@ -67,3 +67,23 @@ constrained and exceptions in 8 minutes.
 
 Hold is not repaired at this stage, because that follows the clock tree. Not run: the clock tree, routing,
 timing with propagated clocks and extracted parasitics, and a setup margin for the wires to come.
+
+Run on the final RTL of this round
+----------------------------------
+
+After the rate buffer kept four units of the next slice's head (commit ``d620d20``), CI placed the block on a
+clean clone (commit ``6a957f4``, run ``placed_final`` in the table). Global placement read -136.5 ps before repair,
+and the placed and repaired block closes at -12.0 ps on core_clk with -12.0 ps of TNS, so a single endpoint is
+short. That is inside the bar of 5% of the period, and the clock tree stage has so far gained setup on every run.
+
+==================  ==============
+Figure              Placed
+==================  ==============
+cells               139,304
+WNS core_clk (ps)   -12.0
+WNS lnk_clk (ps)    2055.8
+WNS hclk (ps)       1567.9
+TNS (ps)            -12.0
+utilization         42.31%
+SLVT share          4.51%
+==================  ==============
