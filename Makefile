@@ -16,7 +16,8 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: synth synth-engine floorplan place cts groute route clocks ci-flow check-floorplan clean-layout picture FORCE
+.PHONY: synth synth-engine floorplan place cts groute route fill gds clocks ci-flow check-floorplan clean-layout picture \
+	FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -107,11 +108,30 @@ $(BUILD)/5_1_grt.odb: $(call stamp,5_1_grt)
 route: $(BUILD)/5_2_route.odb
 
 $(eval $(call stamp_rule,5_2_route,$(BUILD)/5_1_grt.odb $(SDC_FILE) flow/common.tcl flow/corners.tcl flow/route_detail.tcl,\
-	$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT))
+	$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT \
+	VIA_BARRED_MACROS))
 $(BUILD)/5_2_route.odb: $(call stamp,5_2_route)
 	$(call pnr_run,flow/route_detail.tcl,$(LOGS)/5_2_route.log)
 
 $(BUILD)/5_2_route.def $(BUILD)/5_2_route.v: $(BUILD)/5_2_route.odb
+
+# Filler cells and supply connections, then the final database, DEF and netlist
+fill: $(BUILD)/6_final.odb
+
+$(eval $(call stamp_rule,6_final,$(BUILD)/5_2_route.odb flow/common.tcl flow/fill.tcl,$(LAYOUT_SETTINGS) FILL_CELLS))
+$(BUILD)/6_final.odb: $(call stamp,6_final)
+	$(call pnr_run,flow/fill.tcl,$(LOGS)/6_final.log)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# GDS: the final DEF with the cells' layouts merged in
+gds: $(BUILD)/6_final.gds
+
+$(eval $(call stamp_rule,6_final_gds,$(BUILD)/6_final.def flow/stream_gds.py,TECH_LEF SC_LEFS MACRO_LEFS GDS_FILES \
+	GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE))
+$(BUILD)/6_final.gds: $(call stamp,6_final_gds)
+	klayout -zz -rd def=$(BUILD)/6_final.def -rd gds=$@ -r flow/stream_gds.py > $(LOGS)/6_final_gds.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_final_gds.log; exit 1)
 
 # Latency, skew and port-register arrivals of a stage behind the tree (CLOCK_STAGE, default 4_cts)
 CLOCK_STAGE ?= 4_cts
@@ -127,7 +147,7 @@ check-floorplan: place
 	$(PNR) scripts/check_floorplan.tcl
 
 clean-layout:
-	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/stamps/[2-5]_*.md5
+	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/stamps/[2-6]_*.md5
 
 # Picture of the placement
 picture: doc/layout_placed.png

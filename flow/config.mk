@@ -74,5 +74,16 @@ export CLOCK_ROUTING_LAYERS = M5-M6
 export ROUTING_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.1
 
 # Detailed route
-# The time limit ends a stuck route with its violations listed rather than running on.
+# The time limit ends a stuck route with its violations listed rather than running on. The register file's
+# pins take no via from above, so the router enters them on M4.
 export ROUTE_TIME_LIMIT = 7200
+export VIA_BARRED_MACROS = fakeregfile_128x64
+
+# Fill and GDS
+# Decap cells go first, and plain fillers close the gaps. With fillers alone the block took 1.8 million of
+# them. Macro views with no layout stream as empty cells, which only the names in GDS_ALLOW_EMPTY may be.
+FILL_SIZES = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach size,$(FILL_SIZES),$(size)_ASAP7_75t_$(vt)))
+export GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fake.*
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt

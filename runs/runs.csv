@@ -16,3 +16,7 @@ groute_first,2026-12-20,RTL (later),400x250,global route,160113,27.1,2029.1,1616
 global_route,2026-12-20,RTL (later),400x250,global route,160106,27.9,2029.4,1616.3,0.0,10.0,0,not run,24044.4,44.17,5.04,global_route.rst
 route_first,2026-12-20,RTL (later),400x250,detailed route,160106,29.3,2053.8,1627.4,0.0,6.4,,13065,24044.4,44.17,5.04,detailed_route.rst
 detailed_route,2026-12-20,RTL (later),400x250,detailed route,160106,29.3,2053.8,1627.4,0.0,6.4,,637,24044.4,44.17,5.04,detailed_route.rst
+fifo_pins_m5,2026-12-20,RTL (later),400x250,detailed route,160106,,,,,,,4,24044.4,44.17,5.04,fifo_pins.rst
+fifo_pins_v4,2026-12-20,RTL (later),400x250,detailed route,160106,29.8,2053.1,1626.9,0.0,6.4,,0,24044.4,44.17,5.04,fifo_pins.rst
+final_fill,2026-12-20,RTL (later),400x250,fill,160106,,,,,,,0,24044.4,44.17,5.04,fill_and_gds.rst
+placed_final,2026-12-20,RTL 6a957f4,400x250,detailed placement,139304,-12.0,2055.8,1567.9,-12.0,-5.3,,not run,22183.4,42.31,4.51,placement_repair.rst
