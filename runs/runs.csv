@@ -21,3 +21,4 @@ fifo_pins_v4,2026-12-20,RTL (later),400x250,detailed route,160106,29.8,2053.1,16
 final_fill,2026-12-20,RTL (later),400x250,fill,160106,,,,,,,0,24044.4,44.17,5.04,fill_and_gds.rst
 placed_final,2026-12-20,RTL 6a957f4,400x250,detailed placement,139304,-12.0,2055.8,1567.9,-12.0,-5.3,,not run,22183.4,42.31,4.51,placement_repair.rst
 full_pass,2026-12-20,RTL d620d20,400x250,GDS,160064,41.8,2030.9,1595.5,0.0,-1.6,0,0,24149.9,44.28,5.49,full_pass.rst
+signoff_timing,2026-12-20,RTL d620d20,400x250,sign-off timing,160064,57.6,,,,-6.4,,,,,,signoff_timing.rst
