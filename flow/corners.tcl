@@ -1,18 +1,14 @@
-# Two-corner set-up of the stages behind placement: setup at SS, hold at FF
+# Set-up of the stages behind the tree: each mode at SS and FF
 
+# Every library is read once. The scenes pick their corner's libraries, and the macros' typical views serve
+# both corners under the SDC's 10% derates.
 proc read_corner_libraries {} {
-    define_corners slow fast
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-
-    # The macros have a typical view only, so it serves both corners under the SDC's 10% derates.
-    foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)] {
-        read_liberty -corner slow $lib
-    }
-    foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
-        read_liberty -corner fast $lib
+    foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
+        read_liberty $lib
     }
 }
 
@@ -26,15 +22,24 @@ proc set_wire_values {} {
 }
 
 # Constraints behind the tree
-# Port delays now count from the register nearest the mean arrival, which puts the core tree's latency
-# (about 500 ps) on scan_en and test_mode. Their setup paths then fail against the crossing bound in the
-# flow, where both pins are free, although sign-off holds them in mission mode and times shift at 10 ns.
-# The flow drops their setup checks and keeps hold.
+# Both modes are timed from here on, each at both corners, so that hold repair sees the shift paths (scan
+# inputs into their chains, and the reset pins into their synchronizers) as sign-off does. The SDCs are read
+# once the trees stand, so that every port delay refers to the register nearest the mean arrival.
+set scenes {func_slow func_fast shift_slow shift_fast}
+
 proc read_tree_constraints {} {
     set ::clock_tree_built 1
-    read_constraints
+    read_sdc -mode func $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set slow [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)]
+    set fast [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)]
+    define_scene func_slow -mode func -liberty $slow
+    define_scene func_fast -mode func -liberty $fast
+    define_scene shift_slow -mode shift -liberty $slow
+    define_scene shift_fast -mode shift -liberty $fast
+    source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_values
 }
 
@@ -44,26 +49,28 @@ proc load_corner_stage {name} {
     read_tree_constraints
 }
 
-# Setup per clock at SS and hold per clock at FF, added to the stage figures
+# Setup and hold per clock in every scene, added to the stage figures
 proc report_corner_stage {name} {
     report_stage $name
     set figures {}
-    foreach clock {core_clk lnk_clk hclk} {
-        foreach {corner check key} {slow max setup fast min hold} {
-            set paths [find_timing_paths -corner $corner -path_delay $check -path_group $clock -group_path_count 1]
-            set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
-            dict set figures ${key}_${clock}_${corner}_ps $slack
+    foreach scene $::scenes {
+        foreach clock {core_clk lnk_clk hclk} {
+            foreach {check key} {max setup min hold} {
+                set paths [find_timing_paths -scenes $scene -path_delay $check -path_group $clock -group_path_count 1]
+                set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+                dict set figures ${key}_${clock}_${scene}_ps $slack
+            }
         }
+        dict set figures tns_${scene}_ps [format %.1f [total_negative_slack -scene $scene -max]]
+        dict set figures hold_tns_${scene}_ps [format %.1f [total_negative_slack -scene $scene -min]]
     }
-    dict set figures tns_slow_ps [format %.1f [total_negative_slack -corner slow -max]]
-    dict set figures hold_tns_fast_ps [format %.1f [total_negative_slack -corner fast -min]]
 
     set text [open $::build/reports/$name.corners.rpt w]
     dict for {key value} $figures {
-        puts $text [format "%-26s %s" $key $value]
-        puts [format "figure %-26s %s" $key $value]
+        puts $text [format "%-32s %s" $key $value]
+        puts [format "figure %-32s %s" $key $value]
     }
     close $text
-    report_checks -corner slow -path_delay max -group_path_count 3 > $::build/reports/$name.setup_slow.rpt
-    report_checks -corner fast -path_delay min -group_path_count 3 > $::build/reports/$name.hold_fast.rpt
+    report_checks -scenes {func_slow shift_slow} -path_delay max -group_path_count 3 > $::build/reports/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 3 > $::build/reports/$name.hold.rpt
 }

@@ -4,6 +4,11 @@ load_stage 3_2_global
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# Port buffers
+# Every input gets a buffer of its own at the pin, so that the logic behind it sees one known load and the
+# driver outside sees one known pin.
+buffer_ports -inputs
+
 # Slew, capacitance, fanout and long wires, scan_en's buffer tree among them
 repair_design
 
