@@ -34,10 +34,11 @@ export SDC_FILE = constraints/apure_dsc.func.sdc
 export SHIFT_SDC_FILE = constraints/apure_dsc.shift.sdc
 
 # Floorplan
-# The first synthesis gave 168,858 cells against the planned 50,000, so the core grew from 310 x 194 um
-# to 400 x 250 um, keeping 1.6:1. The shortened revision gives CORE_HEIGHT alone.
-export CORE_WIDTH = 400
-export CORE_HEIGHT = 250
+# The outline is fixed from the first full pass: 24,037 um2 of routed cells (taps included, fill and decap
+# left out) and 20,129 um2 of macros take a core of 88,330 um2 at 50%, which is 376 x 235 um at 1.6:1.
+# The shortened revision gives CORE_HEIGHT alone.
+export CORE_WIDTH = 376
+export CORE_HEIGHT = 235
 export CORE_MARGIN = 2
 export MACRO_HALO = 2
 export PIN_Y_LIMIT = 160

@@ -22,3 +22,5 @@ final_fill,2026-12-20,RTL (later),400x250,fill,160106,,,,,,,0,24044.4,44.17,5.04
 placed_final,2026-12-20,RTL 6a957f4,400x250,detailed placement,139304,-12.0,2055.8,1567.9,-12.0,-5.3,,not run,22183.4,42.31,4.51,placement_repair.rst
 full_pass,2026-12-20,RTL d620d20,400x250,GDS,160064,41.8,2030.9,1595.5,0.0,-1.6,0,0,24149.9,44.28,5.49,full_pass.rst
 signoff_timing,2026-12-20,RTL d620d20,400x250,sign-off timing,160064,57.6,,,,-6.4,,,,,,signoff_timing.rst
+scenes_400x250,2026-12-20,RTL d620d20,400x250,GDS,160627,18.5,2095.5,1600.3,0.0,4.6,0,0,24037.2,44.16,4.14,base_outline.rst
+base_376x235,2026-12-20,RTL d620d20,376x235,GDS,161956,39.3,2023.0,1598.1,0.0,9.2,0,0,24116.2,50.09,6.99,base_outline.rst
