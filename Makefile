@@ -16,7 +16,7 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: synth synth-engine floorplan place cts groute route fill gds clocks ci-flow check-floorplan clean-layout picture \
+.PHONY: synth synth-engine floorplan place cts groute route fill gds clocks ci-flow check-floorplan clean-layout picture signoff \
 	FORCE
 .DELETE_ON_ERROR:
 
@@ -145,6 +145,10 @@ ci-flow: place
 
 check-floorplan: place
 	$(PNR) scripts/check_floorplan.tcl
+
+# Rebuild to GDS, then the project's own checks and the whole sign-off run
+signoff:
+	scripts/signoff.sh
 
 clean-layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/stamps/[2-6]_*.md5

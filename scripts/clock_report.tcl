@@ -6,7 +6,7 @@ set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "4_cts
 load_corner_stage $stage
 switch -glob $stage {
     5_1_* { estimate_parasitics -global_routing }
-    5_2_* { extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules }
+    5_2_* - 6_* { extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules }
     default { estimate_parasitics -placement }
 }
 
