@@ -106,7 +106,8 @@ Link symbol bus
 ---------------
 
 ``lnk_sym`` carries lane ``l`` (0 to 3), symbol ``s`` (0 to 3, 0 first in time) in bits ``[36*l + 9*s +: 9]``.
-Bit 8 of a symbol is set for a control (K) code. The PHY has already decoded 8b/10b and descrambled the stream.
+Bit 8 of a symbol is set for a control (K) code. The PHY has already decoded 8b/10b, but the data symbols are
+still scrambled, and the block descrambles them as described under Scrambling below.
 
 .. list-table:: Control codes
    :header-rows: 1
@@ -132,12 +133,15 @@ Bit 8 of a symbol is set for a control (K) code. The PHY has already decoded 8b/
    * - FE
      - ``0x1F7`` (K23.7)
      - fill end
+   * - SR
+     - ``0x11C`` (K28.0)
+     - scrambler reset, sent in place of BS
 
 Every control code is sent on all four lanes in the same symbol time. Stream byte ``i`` of a line travels on lane
 ``i % 4``, so one symbol time carries four bytes. A lane can arrive up to 8 symbol times later than another, and
-the receiver aligns the lanes on BS.
+the receiver aligns the lanes on BS and SR.
 
-Each line starts with BS, then VB-ID, Mvid (0x00) and Maud (0x00) on every lane. Bit 0 of VB-ID is set in a
+Each line starts with BS (or SR), then VB-ID, Mvid (0x00) and Maud (0x00) on every lane. Bit 0 of VB-ID is set in a
 vertical blanking line and bit 6 is always set (compressed stream). Blanking fill (0x00 data symbols), an optional
 PPS packet and more fill follow, then BE. An active line's data follows BE in transfer units of 64 symbol times.
 A transfer unit holds ``N`` data symbol times and, when ``N`` is below 64, an FS, ``62 - N`` fill symbols and an FE.
@@ -148,6 +152,28 @@ A frame is a run of vertical blanking lines followed by active lines. The first 
 active line starts the vertical blanking that ends the frame. Each active line carries exactly
 ``4 * chunk_size`` bytes of stream, the four chunks of that picture line in slice order. Any further data symbols
 before the next BS are padding and are dropped.
+
+Scrambling
+~~~~~~~~~~
+
+Each lane has its own scrambler, the one of DisplayPort 1.x: a 16-bit LFSR with G(X) = X^16 + X^5 + X^4 + X^3 + 1
+and seed 0xFFFF. The LFSR advances 8 serial steps for every symbol on its lane, data or control. A data symbol's
+byte is XORed with the 8 output bits of its steps, the first output bit into byte bit 0. Control symbols are not
+XORed, and bit 8 is never touched, so scrambling cannot turn data into a control code or the reverse.
+
+SR resets its lane's LFSR to the seed and does not advance it, so the symbol right after SR is descrambled with the
+first 8 output bits from the seed. As a check, 16 data bytes of 0x00 right after SR arrive as
+FF 17 C0 14 B2 E7 02 82 72 6E 28 A6 BE 6D BF 8D, the figure in the scrambling appendix of the PCI Express Base
+Specification 2.1, which uses the same polynomial and seed.
+
+The source sends SR in place of BS at the first line start after the link comes up and at every 512th line start
+after that. The receiver treats SR exactly like BS for the line start and for lane deskew, and re-seeds on every
+SR whatever its spacing.
+
+The descramblers are not aligned after ``lnk_rst_n`` or while ``CTRL.link_enable`` is 0. The receiver ignores the
+stream, so it starts no frame and raises no ``pps_parity_error``, until it has seen an SR on every lane after the
+reset and after ``link_enable`` was last set. From then on SR only re-seeds. Scrambling cannot be turned off,
+because no control for that is built.
 
 PPS packet
 ~~~~~~~~~~
@@ -200,6 +226,32 @@ MIPI DSI 6-bit Hamming code over the 24 header bits, with bits 7:6 of the ECC by
 checksum: polynomial x^16 + x^12 + x^5 + 1 processed LSB first (0x8408 reflected), initial value 0xFFFF, no final
 inversion. A long packet is 11,526 bytes, so it takes 1441 words and its last word has ``keep`` 0x3F. ``last`` is
 set on the final word of every packet.
+
+Blanking
+~~~~~~~~
+
+With ``DSI_TIMING.line_period`` at 0, its reset value, a port sends nothing between frames, and each frame's
+packets start with the Vsync Start right before the first line's Hsync Start.
+
+With a nonzero ``line_period`` a port keeps sending sync packets through the vertical blanking, one in each line
+slot. Active lines go as before, each line's Hsync Start right after the previous line's long packet. Blanking
+starts when the frame's last packet is done, whether all its lines were sent or the last packet was completed
+with zeros at frame end. A line slot comes ``line_period`` core cycles after the previous one, which is the cycle
+in which the previous Hsync Start or Vsync Start was transferred. If that time has already passed when blanking
+starts, the first blanking slot is at once. While ``ready`` is low a slot waits, and the later slots count from
+its actual transfer.
+
+The first ``front_porch`` blanking slots carry an Hsync Start and the next one the Vsync Start. Every later slot
+carries an Hsync Start until the next frame's first line, which goes (its Hsync Start and long packet) in the
+first slot after both its frame start has been seen and the Vsync Start has been sent. If a frame starts before
+its Vsync Start has been sent, because the front porch is longer than the link's blanking or because it is the
+first frame after a reset, the Vsync Start is sent at once and the first line follows it directly, as with
+``line_period`` 0. After the last frame the port goes on sending blanking packets.
+
+For example, with ``line_period`` 1975, ``front_porch`` 2 and ``ready`` high, take a frame whose last Hsync Start
+was transferred in cycle 0 and whose last packet ends in cycle 2500. The port sends Hsync Starts in cycles 2500
+and 4475 and the Vsync Start in cycle 6450. If the next frame starts in cycle 9000, an Hsync Start follows in
+cycle 8425, and the first line's Hsync Start goes in the slot of cycle 10,400.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -283,6 +335,12 @@ that the previous transfer wrote returns the value just written, because ``hwdat
      - RW
      - 0
      - free for software
+   * - 0x01C
+     - DSI_TIMING
+     - RW
+     - 0
+     - [15:0] ``line_period``: core cycles from one DSI line slot to the next, 0 for no blanking packets.
+       [23:16] ``front_porch``: blanking lines before the Vsync Start
    * - 0x020
      - FRAME_COUNT
      - RO
@@ -344,19 +402,28 @@ that the previous transfer wrote returns the value just written, because ``hwdat
    * - 6
      - ``lane_skew_error``
      - link
-     - the lanes' BS codes were more than 8 symbol times apart
+     - the lanes' BS or SR codes were more than 8 symbol times apart
    * - 7
      - ``dsi_abort``
      - core
      - a DSI packet was completed with zero pixels at frame end
 
 An event sets its bit and the bit stays set until software writes 1 to it. ``irq`` is the registered OR of
-``IRQ_STATUS & IRQ_ENABLE``. Events are held in their own domain and reach ``IRQ_STATUS`` a few ``hclk`` cycles
-later. Two events of one kind in quick succession set the bit once, and neither is lost. A clear and a new event
-of the same kind that meet leave the bit set, so a clear never hides an event that happened after it was issued.
-The order of a clear and an event that are less than the crossing time apart is otherwise free.
+``IRQ_STATUS & IRQ_ENABLE``. The bits of ``IRQ_STATUS`` are flops in the ``hclk`` domain, and a W1C write clears
+them at the end of its data phase. The link and the core each keep a pending bit per event and pass them to
+``hclk`` in batches. Whenever its crossing is idle and a bit is pending, the domain copies the pending bits into a
+hold register, clears them and raises a request. ``hclk`` ORs the held bits into ``IRQ_STATUS`` and acknowledges,
+and the four-phase handshake then returns to idle. An event in the cycle in which the hold register is loaded
+stays pending for the next batch.
 
-``CTRL`` and ``DSI_CFG`` take effect in the core and the link at the next frame boundary after the write. Counters
+An event that arrives in ``hclk`` in the same cycle as a clear of its bit leaves the bit set. An event that
+happens after the data phase of the clear has ended always sets the bit again, within 10 ``hclk`` cycles plus
+7 cycles of its own domain's clock. That bound covers a batch that has just left without the event, the rest of
+its handshake, and the next batch. An event that happens earlier may or may not survive the clear. Two events of
+one kind in quick succession set the bit once, and neither is lost.
+
+``CTRL``, ``DSI_CFG`` and ``DSI_TIMING`` take effect in the core and the link at the next frame boundary after the
+write. The blanking after a frame uses the ``DSI_TIMING`` values that were in force at that frame's start. Counters
 and PPS fields are copies taken a few cycles before the read and can lag the core by one update.
 
 Resets
@@ -374,15 +441,17 @@ Every reset must last at least 15 ns, and all clocks must run while it is held.
    * - ``core_rst_n``
      - data is dropped until the core is up again; the link waits for the next frame start
      - ``valid`` falls in the first cycle of the reset and stays 0; a packet in progress is abandoned
-     - works throughout; core-owned registers (STATUS bits 0, 2, 3, FRAME_COUNT, REFUSED_COUNT, PPS_*, core
-       events) read their reset values while the core is down, and the configuration is sent again after
+     - works throughout; core-owned registers (STATUS bits 0, 2, 3, FRAME_COUNT, REFUSED_COUNT, PPS_*) read
+       their reset values while the core is down, and the configuration is sent again after. IRQ_STATUS keeps its
+       bits, and core events that have not reached it yet may be lost
    * - ``lnk_rst_n``
-     - ignored while in reset; the link waits for the next frame start
+     - ignored while in reset and then until an SR has been seen on every lane; the link waits for the next frame
+       start
      - the frame in progress is ended as at a frame end, except that the words still in the FIFO are lost with
        the FIFO's pointers, so its last lines are completed with zeros and ``dsi_abort`` and ``frame_mismatch``
        are raised
      - works throughout; link-owned values read their reset values while the link is down, and the configuration
-       is sent again after
+       is sent again after. IRQ_STATUS keeps its bits, and link events that have not reached it yet may be lost
    * - ``hresetn``
      - unaffected, but a frame in progress is abandoned
      - the frame in progress is ended as at a frame end
@@ -391,9 +460,11 @@ Every reset must last at least 15 ns, and all clocks must run while it is held.
 
 A reset of one domain resets both ends of every crossing that it touches. No port accepts a transfer while the
 logic behind it is in reset. After a core or link reset, the first frame whose vertical blanking starts after the
-reset has ended and that has a good PPS is decoded exactly. After ``hresetn``, ``CTRL`` is 0, so the link ignores
-the stream and every PPS is refused until software writes ``CTRL`` again. The same promise then holds from the
-first vertical blanking that starts after that write.
+reset has ended and that has a good PPS is decoded exactly. After a link reset the PPS must also come after the
+first SR that follows the reset, because the receiver ignores the stream until then. A vertical blanking of over
+512 lines always holds an SR, so at worst the promise moves on by one frame. After ``hresetn``, ``CTRL`` is 0, so
+the link ignores the stream and every PPS is refused until software writes ``CTRL`` again. The same promise then
+holds from the first vertical blanking that starts after that write and after the next SR.
 
 Test mode
 ~~~~~~~~~

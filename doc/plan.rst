@@ -102,9 +102,10 @@ Units
      - Function
    * - ``link_rx``
      - ``lnk_clk``
-     - Deskews the four lanes on the blanking start codes (up to 8 symbols of skew), finds frames and lines,
-       strips transfer-unit fill and the padding after each line's chunks, and packs stream bytes into 128-bit
-       words. Captures the PPS from its secondary data packet and checks its parity.
+     - Descrambles each lane with its own LFSR, which every SR re-seeds, and ignores the stream until each lane
+       has shown an SR. Deskews the four lanes on the BS and SR codes (up to 8 symbols of skew), finds frames and
+       lines, strips transfer-unit fill and the padding after each line's chunks, and packs stream bytes into
+       128-bit words. Captures the PPS from its secondary data packet and checks its parity.
    * - ``stream_fifo``
      - both
      - 128 x 128-bit two-clock FIFO in two ``fakeregfile_128x64`` macros (low and high halves), Gray pointers.
@@ -125,11 +126,15 @@ Units
      - ``core_clk``
      - Port 0 takes engines 0 and 1, port 1 takes engines 2 and 3. Restores raster order through a reorder SRAM,
        sends Vsync Start and Hsync Start short packets and one RGB888 long packet per line with header ECC and
-       payload CRC-16, as 64-bit words with valid/ready behind a skid buffer.
+       payload CRC-16, as 64-bit words with valid/ready behind a skid buffer. With a line period set in
+       ``DSI_TIMING`` it keeps a line-slot timer and sends one sync packet per slot through the vertical blanking,
+       the Vsync Start after the front porch.
    * - ``ahb_regs``
      - ``hclk``
-     - AHB-Lite slave for control, DSI settings, PPS readback, status, interrupt and counters. Every output is
-       registered, and ``hwdata`` is forwarded so that a read right after a write returns the new value.
+     - AHB-Lite slave for control, DSI settings and timing, PPS readback, status, interrupt and counters. Every
+       output is registered, and ``hwdata`` is forwarded so that a read right after a write returns the new value.
+       ``IRQ_STATUS`` lives here, so a W1C clears it at once, and the event words that the link and the core send
+       over are ORed into it.
 
 Frame protocol
 ~~~~~~~~~~~~~~
@@ -255,7 +260,7 @@ The three clocks are asynchronous to one another. Every crossing goes through a 
    * - Configuration, ``hclk`` to core and link
      - four-phase request and acknowledge, applied at a frame boundary
    * - Events to ``hclk``
-     - sticky flag in the source domain, its level synchronized, cleared by request and acknowledge
+     - pending bits in the source domain, moved as a held word by four-phase request and acknowledge
    * - Counters to ``hclk``
      - request and acknowledge snapshot
    * - Each domain's reset state to the other domains

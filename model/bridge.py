@@ -89,18 +89,15 @@ def decode(frame, events):
     frame.outcome = "decoded"
 
 
-def run(words, vc=(0, 0)):
-    """Returns (frames, events, port words, lines)."""
+def run(words, vc=(0, 0), line_period=0, front_porch=0):
+    """Returns (frames, events, port words, lines). line_period and front_porch are the DSI_TIMING fields."""
     lines, _ = dp_link.deframe(words)
     frames, events = find_frames(lines)
-    ports = ([], [])
     for frame in frames:
         decode(frame, events)
-        if frame.outcome != "decoded":
-            continue
-        for port in range(2):
-            half = frame.picture[:, port * PORT_PIXELS:(port + 1) * PORT_PIXELS]
-            ports[port].extend(dsi.frame_words(half, vc[port]))
+    pictures = [frame.picture for frame in frames if frame.outcome == "decoded"]
+    ports = tuple(dsi.port_words([picture[:, port * PORT_PIXELS:(port + 1) * PORT_PIXELS] for picture in pictures],
+                                 vc[port], line_period, front_porch) for port in range(2))
     return frames, events, ports, lines
 
 

@@ -1,5 +1,6 @@
-"""DisplayPort SST framing of the compressed stream into lnk_sym words, and its inverse."""
+"""DisplayPort SST framing of the compressed stream into scrambled lnk_sym words, and its inverse."""
 from dataclasses import dataclass, field
+from functools import lru_cache
 
 import numpy as np
 
@@ -9,6 +10,7 @@ SS = 0x15C
 SE = 0x1FD
 FS = 0x1FE
 FE = 0x1F7
+SR = 0x11C
 
 LANES = 4
 SYMBOLS_PER_CLOCK = 4
@@ -18,6 +20,12 @@ VBID_VBLANK = 0x01
 VBID_COMPRESSED = 0x40
 SDP_HEADER = bytes([0x00, 0x10, 0x7F, 0x00])
 SDP_BYTES = 168
+SR_INTERVAL = 512
+
+# G(X) = X^16 + X^5 + X^4 + X^3 + 1
+SCRAMBLER_SEED = 0xFFFF
+SCRAMBLER_TAPS = 0x0039
+SCRAMBLER_PERIOD = 0xFFFF
 
 
 @dataclass
@@ -36,6 +44,7 @@ class Framing:
     sdp_start: int = 8
     skew: tuple = (0, 0, 0, 0)
     lead_in: int = 8
+    sr_interval: int = SR_INTERVAL
 
     def __post_init__(self):
         if not (self.tu_data == TU_SYMBOLS or 1 <= self.tu_data <= TU_SYMBOLS - 2):
@@ -44,6 +53,8 @@ class Framing:
             raise ValueError(f"skew {self.skew} out of 0..{MAX_SKEW}")
         if self.blank_symbols < 5 or self.sdp_start < 4:
             raise ValueError("blanking too short")
+        if self.sr_interval < 1:
+            raise ValueError(f"SR interval {self.sr_interval} must be at least one line")
 
     @property
     def line_symbols(self):
@@ -116,6 +127,59 @@ def check_sdp(body):
     return ok, bytes(pps)
 
 
+@lru_cache(maxsize=None)
+def scrambler_bytes():
+    """Scrambler output for every symbol after a reset, one byte per symbol, output bit k in byte bit k.
+
+    The byte sequence repeats after 65535 symbols, because 8 steps a symbol and the LFSR period are coprime.
+    """
+    state = SCRAMBLER_SEED
+    out = np.zeros(SCRAMBLER_PERIOD, dtype=np.uint16)
+    for index in range(SCRAMBLER_PERIOD):
+        byte = 0
+        for bit in range(8):
+            top = state >> 15 & 1
+            byte |= top << bit
+            state = (state << 1) & 0xFFFF
+            if top:
+                state ^= SCRAMBLER_TAPS
+        out[index] = byte
+    return out
+
+
+def scrambler_steps(lane_symbols):
+    """Scrambler output index of each symbol of one lane, counted from the last SR before it.
+
+    Symbols before the lane's first SR count from the start of the stream. An SR does not advance the LFSR.
+    """
+    time = np.arange(len(lane_symbols))
+    resets = np.where(lane_symbols == SR, time, -1)
+    return time - np.maximum.accumulate(resets) - 1
+
+
+def scramble(symbols):
+    """XORs every data symbol with its lane's scrambler output. Bit 8 and control symbols are left alone."""
+    out = symbols.copy()
+    key = scrambler_bytes()
+    for lane in range(symbols.shape[1]):
+        column = out[:, lane]
+        data = column < 0x100
+        steps = scrambler_steps(column)
+        column[data] ^= key[steps[data] % SCRAMBLER_PERIOD]
+    return out
+
+
+def descramble(symbols):
+    """Inverse of scramble. A lane is not aligned before its first SR, so those symbols come out as 0x00 data."""
+    out = scramble(symbols)
+    for lane in range(symbols.shape[1]):
+        hits = np.flatnonzero(symbols[:, lane] == SR)
+        if len(hits) == 0:
+            raise ValueError(f"no SR on lane {lane}")
+        out[:hits[0], lane] = 0
+    return out
+
+
 def line_symbols(framing, line):
     """Symbols of one line, shape (line_symbols, LANES), before skew."""
     length = line.length or framing.line_symbols
@@ -159,7 +223,11 @@ def line_symbols(framing, line):
 def frame_stream(framing, lines):
     """All lines as lnk_sym words (ints of 144 bits), one per link clock."""
     parts = [np.zeros((framing.lead_in, LANES), dtype=np.uint16)]
-    parts += [line_symbols(framing, line) for line in lines]
+    for index, line in enumerate(lines):
+        symbols = line_symbols(framing, line)
+        if index % framing.sr_interval == 0:
+            symbols[0, :] = SR
+        parts.append(symbols)
     symbols = np.concatenate(parts)
 
     # lane skew
@@ -169,7 +237,7 @@ def frame_stream(framing, lines):
     for lane in range(LANES):
         delay = framing.skew[lane]
         skewed[delay:delay + len(symbols), lane] = symbols[:, lane]
-    return symbols_to_words(skewed)
+    return symbols_to_words(scramble(skewed))
 
 
 def symbols_to_words(symbols):
@@ -202,15 +270,16 @@ class ReceivedLine:
     data: bytearray = field(default_factory=bytearray)
     data_time: list = field(default_factory=list)
     be_time: int | None = None
+    reseed: bool = False
 
 
 def deskew(symbols):
-    """Aligns the lanes on their first BS and returns (aligned symbols, measured skew per lane)."""
+    """Aligns the lanes on their first BS or SR and returns (aligned symbols, measured skew per lane)."""
     first = []
     for lane in range(LANES):
-        hits = np.flatnonzero(symbols[:, lane] == BS)
+        hits = np.flatnonzero((symbols[:, lane] == BS) | (symbols[:, lane] == SR))
         if len(hits) == 0:
-            raise ValueError(f"no BS on lane {lane}")
+            raise ValueError(f"no BS or SR on lane {lane}")
         first.append(int(hits[0]))
     base = min(first)
     skew = [position - base for position in first]
@@ -223,7 +292,7 @@ def deskew(symbols):
 
 def deframe(words):
     """Parses lnk_sym words into lines. Times are symbol times on the latest lane."""
-    aligned, skew = deskew(words_to_symbols(words))
+    aligned, skew = deskew(descramble(words_to_symbols(words)))
     latest = max(skew)
     lines = []
     line = None
@@ -237,11 +306,11 @@ def deframe(words):
             raise ValueError(f"lanes disagree at symbol {time}: {row}")
         code = int(row[0]) if control.all() else None
 
-        # a BS ends whatever came before
-        if code == BS:
+        # a BS or SR ends whatever came before
+        if code in (BS, SR):
             if state == "sdp":
-                raise ValueError(f"BS inside the PPS packet at symbol {time}")
-            line = ReceivedLine(start=time + latest, vblank=False, vbid=0)
+                raise ValueError(f"line start inside the PPS packet at symbol {time}")
+            line = ReceivedLine(start=time + latest, vblank=False, vbid=0, reseed=code == SR)
             lines.append(line)
             state = "vbid"
             continue

@@ -107,6 +107,20 @@ def frame_words(pixels, vc):
     return words
 
 
+def port_words(pictures, vc, line_period=0, front_porch=0):
+    """Expected words of one port over its frames, each picture lines x 3840 x (R, G, B).
+
+    With a line period the port sends front_porch Hsync Starts and then the Vsync Start between two frames. The
+    Hsync Starts that follow the Vsync Start depend on timing, so they are left out.
+    """
+    words = []
+    for index, pixels in enumerate(pictures):
+        if index and line_period:
+            words += packet_words(short_packet(HSYNC_START, vc)) * front_porch
+        words += frame_words(pixels, vc)
+    return words
+
+
 def write_words(path, words, origin):
     with open(path, "w") as out:
         out.write(f"// {origin}\n")

@@ -14,6 +14,7 @@ from model import dsc_codec as codec
 ORIGIN = "made by model/make_cases.py"
 WIDTH = 7680
 READY_LOW_BUDGET = 100
+LONG_PACKET_WORDS = 1441
 
 # PPS packet bit flipped after its parity was computed
 FLIPPED_BIT = 8 * (5 + 5 * 3 + 1) + 2
@@ -94,6 +95,8 @@ class Case:
     workload: bool = False
     ready_low: bool = False
     hold_after: int | None = None
+    dsi_line_period: int = 0
+    dsi_front_porch: int = 0
 
 
 @contextlib.contextmanager
@@ -172,7 +175,7 @@ def decode_errors(chunks, pps):
 def build(case):
     """Returns (link words, expected port words, link word span of each frame's active lines)."""
     lines = []
-    expected = ([], [])
+    pictures = []
     spans = []
     for spec in case.frames:
         chunks = frame_chunks(spec)
@@ -200,11 +203,11 @@ def build(case):
         if (spec.outcome == "refused" or spec.start_held) == accepted:
             raise ValueError(f"{case.name}: PPS acceptance does not match outcome {spec.outcome}")
         if spec.outcome == "decoded":
-            picture = np.asarray(codec.decode_frame(chunks, spec.pps), dtype=np.uint8)
-            for port in range(2):
-                half = picture[:, port * bridge.PORT_PIXELS:(port + 1) * bridge.PORT_PIXELS]
-                expected[port].extend(dsi.frame_words(half, case.vc[port]))
+            pictures.append(np.asarray(codec.decode_frame(chunks, spec.pps), dtype=np.uint8))
     lines += [dp_link.Line(vblank=True) for _ in range(case.tail)]
+    expected = tuple(dsi.port_words([picture[:, port * bridge.PORT_PIXELS:(port + 1) * bridge.PORT_PIXELS]
+                                     for picture in pictures], case.vc[port], case.dsi_line_period,
+                                    case.dsi_front_porch) for port in range(2))
 
     # line starts in link words
     starts = np.cumsum([case.framing.lead_in] + [line.length or case.framing.line_symbols for line in lines])
@@ -215,6 +218,25 @@ def build(case):
 
 def core_cycles(link_clocks):
     return int(np.ceil(link_clocks * bridge.CORE_MHZ / bridge.LINK_MHZ))
+
+
+def dsi_line_period(link_period):
+    return round(link_period * bridge.CORE_MHZ / bridge.LINK_MHZ)
+
+
+def vsync_lead(case, frames, models):
+    """Smallest gap in core cycles from the latest Vsync Start that the model allows to the next frame's start.
+
+    A frame's last long packet takes at least 1441 cycles from its Hsync Start, so the first blanking slot comes
+    at most line_period - 1441 cycles after the last pixel. The Vsync Start follows front_porch slots later.
+    """
+    period = case.dsi_line_period
+    gaps = []
+    for frame, following, model in zip(frames, frames[1:], models):
+        vsync = model["end"] + max(0, period - LONG_PACKET_WORDS) + case.dsi_front_porch * period
+        start = core_cycles(following.lines[0].be_time // dp_link.SYMBOLS_PER_CLOCK)
+        gaps.append(start - vsync)
+    return min(gaps)
 
 
 def largest_ready_low(frame, after_pixels):
@@ -230,7 +252,7 @@ def largest_ready_low(frame, after_pixels):
 
 
 def summary(case, words, expected, spans):
-    frames, events, ports, lines = bridge.run(words, case.vc)
+    frames, events, ports, lines = bridge.run(words, case.vc, case.dsi_line_period, case.dsi_front_porch)
     assert ports[0] == expected[0] and ports[1] == expected[1], f"{case.name}: model mismatch"
     outcomes = [frame.outcome for frame in frames]
     wanted = ["refused" if spec.start_held else spec.outcome for spec in case.frames
@@ -252,6 +274,7 @@ def summary(case, words, expected, spans):
             ("core_cycles", core_cycles(len(words)) + 4000),
             ("line_period_link_clocks", case.framing.period), ("tu_data_symbols", case.framing.tu_data),
             ("lane_skew", " ".join(str(value) for value in case.framing.skew)),
+            ("sr_interval_lines", case.framing.sr_interval),
             ("frames", len(case.frames)), ("frames_decoded", outcomes.count("decoded")),
             ("frames_refused", outcomes.count("refused")), ("vc0", case.vc[0]), ("vc1", case.vc[1]),
             ("dsi0_words", len(expected[0])), ("dsi1_words", len(expected[1])),
@@ -268,6 +291,9 @@ def summary(case, words, expected, spans):
     rows.append(("events_allowed", " ".join(sorted(case.events_allowed)) or "none"))
     if case.hold_after is not None:
         rows.append(("ready_hold_after_frame", case.hold_after))
+    if case.dsi_line_period:
+        rows.append(("dsi_line_period", case.dsi_line_period))
+        rows.append(("dsi_front_porch", case.dsi_front_porch))
 
     # buffer peaks of the decoded frames
     decoded = [frame for frame in frames if frame.outcome == "decoded"]
@@ -281,6 +307,12 @@ def summary(case, words, expected, spans):
         # frame end reaches the core before the last line is out
         rows.append(("model_last_pixel_after_frame_end",
                      max(model["end"] - model["frame_end"] for model in models)))
+    if case.dsi_line_period:
+        # the next frame must start well after its Vsync Start, or the expected packets depend on timing
+        assert outcomes == ["decoded"] * len(outcomes), f"{case.name}: blanking needs decoded frames only"
+        lead = vsync_lead(case, decoded, models)
+        assert lead >= case.dsi_line_period, f"{case.name}: frame starts {lead} cycles after its Vsync Start"
+        rows.append(("model_vsync_lead_cycles", lead))
     if case.workload:
         model = models[0]
         starts = model["line_start"][0]
@@ -306,12 +338,18 @@ def cases():
     delays = {name: codec.parse_pps(rc_over)[name] for name in ("initial_xmit_delay", "initial_dec_delay")}
     rc_refused = make(slice_height=2, pic_height=2, **delays)
     refused_line = make(slice_height=1, pic_height=1, bits_per_component=10)
+    reseed_interval = 3
+    blanking_lines = 6
+    front_porch = 2
     return [
         Case("basic", "one frame of one 2-line slice, no fill, no skew", framing,
              [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 1))]),
         Case("tu86", "two 2-line slices in transfer units of 55 data symbols (86% of the link), lane skew 8 0 5 2, "
-             "each line's last transfer unit cut by BS inside its fill",
-             dp_link.Framing(period=500, tu_data=55, skew=(8, 0, 5, 2), blank_symbols=20),
+             "each line's last transfer unit cut by BS inside its fill, and SR in place of BS every "
+             f"{reseed_interval} lines instead of every {dp_link.SR_INTERVAL} (shortened for the test) so that "
+             "the descramblers re-seed at the frame's first line and inside the frame",
+             dp_link.Framing(period=500, tu_data=55, skew=(8, 0, 5, 2), blank_symbols=20,
+                             sr_interval=reseed_interval),
              [FrameSpec(make(slice_height=2, pic_height=4), texture(4, 2))]),
         Case("workload", f"two 8-line slices, lines every {workload_period} link clocks (1% faster than 1920 core "
              "cycles), dsi ready high", workload_framing,
@@ -368,6 +406,14 @@ def cases():
                           seed=33),
                 FrameSpec(make(slice_height=2, pic_height=2), texture(2, 20), vblank=5)],
              hold_after=3, events={"pps_parity_error", "pps_refused", "frame_start_dropped"}),
+        Case("blanking", f"frames of 2, 1 and 2 lines with DSI line slots every {dsi_line_period(framing.period)} "
+             f"core cycles (the link's {framing.period} link clocks) and a front porch of {front_porch} lines, and "
+             f"{blanking_lines} blanking lines on the link before the second and third frames, so that each frame "
+             "starts about two slots after its Vsync Start", framing,
+             [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 40)),
+              FrameSpec(make(slice_height=1, pic_height=1), texture(1, 41), vblank=blanking_lines),
+              FrameSpec(make(slice_height=2, pic_height=2), texture(2, 42), vblank=blanking_lines)],
+             dsi_line_period=dsi_line_period(framing.period), dsi_front_porch=front_porch),
     ]
 
 
