@@ -10,10 +10,11 @@
     "rtl/regfile_128x64.sv",
     "rtl/peer_reset.sv",
     "rtl/config_receiver.sv",
-    "rtl/sticky_events.sv",
+    "rtl/event_send.sv",
     "rtl/config_send.sv",
-    "rtl/event_collect.sv",
+    "rtl/event_receive.sv",
     "rtl/snapshot_fetch.sv",
+    "rtl/lane_descrambler.sv",
     "rtl/link_rx.sv",
     "rtl/stream_fifo.sv",
     "rtl/pps_decode.sv",

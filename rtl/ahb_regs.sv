@@ -3,9 +3,10 @@
 // Transfers complete with zero wait states. Read data is registered at the end
 // of the address phase, from the values each register will hold after the
 // write in the current data phase, so a read right after a write returns the
-// written value. hresetn resets the registers directly. Each crossing end takes
-// its reset from the reset coupling, which also holds it while the peer is down,
-// so registers owned by a peer that is not up read as their reset values.
+// written value. hresetn resets the registers, IRQ_STATUS among them, directly.
+// Each crossing end takes its reset from the reset coupling, which also holds it
+// while the peer is down, so values owned by a peer that is not up read as
+// their reset values. Events arrive as held words and are ORed into IRQ_STATUS.
 module ahb_regs (
   input  logic        hclk,
   input  logic        hresetn,
@@ -27,9 +28,9 @@ module ahb_regs (
   input  logic        core_cross_rst_n,
   input  logic        link_cross_rst_n,
 
-  // configuration to the core: {vc1, vc0, core_enable}
+  // configuration to the core: {front_porch, line_period, vc1, vc0, core_enable}
   output logic        core_config_req,
-  output logic [4:0]  core_config_data,
+  output logic [28:0] core_config_data,
   input  logic        core_config_ack,
 
   // configuration to the link
@@ -37,17 +38,15 @@ module ahb_regs (
   output logic        link_config_enable,
   input  logic        link_config_ack,
 
-  // events, in IRQ_STATUS bit order
-  input  logic [7:0]  core_event_flags,
-  output logic        core_event_clear_req,
-  output logic [7:0]  core_event_clear_mask,
-  input  logic        core_event_clear_ack,
+  // core events, in IRQ_STATUS bit order
+  input  logic        core_event_req,
+  input  logic [7:0]  core_event_held,
+  output logic        core_event_ack,
 
   // link events: {lane_skew_error, frame_start_dropped, pps_parity_error, fifo_overflow}
-  input  logic [3:0]  link_event_flags,
-  output logic        link_event_clear_req,
-  output logic [3:0]  link_event_clear_mask,
-  input  logic        link_event_clear_ack,
+  input  logic        link_event_req,
+  input  logic [3:0]  link_event_held,
+  output logic        link_event_ack,
 
   // counter and readback snapshot from the core
   output logic        count_req,
@@ -68,6 +67,7 @@ module ahb_regs (
   localparam logic [9:0] ADDR_IRQ_STATUS    = 10'h004;
   localparam logic [9:0] ADDR_IRQ_ENABLE    = 10'h005;
   localparam logic [9:0] ADDR_SCRATCH       = 10'h006;
+  localparam logic [9:0] ADDR_DSI_TIMING    = 10'h007;
   localparam logic [9:0] ADDR_FRAME_COUNT   = 10'h008;
   localparam logic [9:0] ADDR_REFUSED_COUNT = 10'h009;
   localparam logic [9:0] ADDR_PPS_PIC       = 10'h00C;
@@ -87,6 +87,7 @@ module ahb_regs (
   logic [1:0]  vc1;
   logic [7:0]  irq_enable;
   logic [31:0] scratch;
+  logic [23:0] dsi_timing;
 
   logic        core_enable_next;
   logic        link_enable_next;
@@ -94,15 +95,10 @@ module ahb_regs (
   logic [1:0]  vc1_next;
   logic [7:0]  irq_enable_next;
   logic [31:0] scratch_next;
+  logic [23:0] dsi_timing_next;
 
-  logic [7:0]  core_events;
-  logic [7:0]  core_events_seen;
-  logic [7:0]  core_clear;
-  logic [3:0]  link_status;
-  logic [3:0]  link_status_seen;
-  logic [3:0]  link_clear;
-  logic [7:0]  link_events;
-  logic [7:0]  link_events_next;
+  logic [7:0]  core_event_set;
+  logic [3:0]  link_event_set;
   logic [7:0]  irq_status;
   logic [7:0]  status_written;
   logic [7:0]  irq_status_next;
@@ -150,6 +146,7 @@ module ahb_regs (
     vc1_next = vc1;
     irq_enable_next = irq_enable;
     scratch_next = scratch;
+    dsi_timing_next = dsi_timing;
     status_written = '0;
 
     if (write_pending && write_lanes[0]) begin
@@ -172,6 +169,9 @@ module ahb_regs (
 
     if (write_pending && write_address == ADDR_SCRATCH)
       scratch_next = (hwdata & write_mask) | (scratch & ~write_mask);
+
+    if (write_pending && write_address == ADDR_DSI_TIMING)
+      dsi_timing_next = (hwdata[23:0] & write_mask[23:0]) | (dsi_timing & ~write_mask[23:0]);
   end
 
   always_ff @(posedge hclk)
@@ -182,6 +182,7 @@ module ahb_regs (
       vc1 <= '0;
       irq_enable <= '0;
       scratch <= '0;
+      dsi_timing <= '0;
     end else begin
       core_enable <= core_enable_next;
       link_enable <= link_enable_next;
@@ -189,13 +190,14 @@ module ahb_regs (
       vc1 <= vc1_next;
       irq_enable <= irq_enable_next;
       scratch <= scratch_next;
+      dsi_timing <= dsi_timing_next;
     end
 
   // configuration
-  config_send #(.WIDTH(5)) u_core_config (
+  config_send #(.WIDTH(29)) u_core_config (
     .clk    (hclk),
     .rst_n  (core_cross_rst_n),
-    .value  ({vc1, vc0, core_enable}),
+    .value  ({dsi_timing, vc1, vc0, core_enable}),
     .req    (core_config_req),
     .data   (core_config_data),
     .ack    (core_config_ack)
@@ -211,50 +213,33 @@ module ahb_regs (
   );
 
   // events
-  //
-  // A write-1-to-clear takes only bits that were already visible in the cycle
-  // before its data phase, so an event that shows up in the same cycle as the
-  // write stays set.
+  event_receive #(.WIDTH(8)) u_core_events (
+    .clk   (hclk),
+    .rst_n (core_cross_rst_n),
+    .req   (core_event_req),
+    .held  (core_event_held),
+    .ack   (core_event_ack),
+    .set   (core_event_set)
+  );
+
+  event_receive #(.WIDTH(4)) u_link_events (
+    .clk   (hclk),
+    .rst_n (link_cross_rst_n),
+    .req   (link_event_req),
+    .held  (link_event_held),
+    .ack   (link_event_ack),
+    .set   (link_event_set)
+  );
+
+  // An event taken in the cycle of its clear keeps the bit set.
+  assign irq_status_next = irq_status & ~status_written;
+
   always_ff @(posedge hclk)
-    if (!hresetn) begin
-      core_events_seen <= '0;
-      link_status_seen <= '0;
-    end else begin
-      core_events_seen <= core_events;
-      link_status_seen <= link_status;
-    end
-
-  assign core_clear = status_written & core_events_seen;
-  assign link_clear = {status_written[6], status_written[3], status_written[1:0]} & link_status_seen;
-
-  event_collect #(.WIDTH(8)) u_core_events (
-    .clk              (hclk),
-    .rst_n            (core_cross_rst_n),
-    .clear            (core_clear),
-    .status           (core_events),
-    .event_flags      (core_event_flags),
-    .event_clear_req  (core_event_clear_req),
-    .event_clear_mask (core_event_clear_mask),
-    .event_clear_ack  (core_event_clear_ack)
-  );
-
-  event_collect #(.WIDTH(4)) u_link_events (
-    .clk              (hclk),
-    .rst_n            (link_cross_rst_n),
-    .clear            (link_clear),
-    .status           (link_status),
-    .event_flags      (link_event_flags),
-    .event_clear_req  (link_event_clear_req),
-    .event_clear_mask (link_event_clear_mask),
-    .event_clear_ack  (link_event_clear_ack)
-  );
-
-  // link bits to IRQ_STATUS positions
-  assign link_events = {1'b0, link_status[3], 2'b00, link_status[2], 1'b0, link_status[1:0]};
-  assign link_events_next = link_events & ~{1'b0, link_clear[3], 2'b00, link_clear[2], 1'b0, link_clear[1:0]};
-
-  assign irq_status = core_events | link_events;
-  assign irq_status_next = (core_events & ~core_clear) | link_events_next;
+    if (!hresetn)
+      irq_status <= '0;
+    else
+      irq_status <= irq_status_next | core_event_set
+                    | {1'b0, link_event_set[3], 2'b00, link_event_set[2], 1'b0, link_event_set[1:0]};
 
   // counters and readback
   snapshot_fetch #(.WIDTH(162)) u_snapshot (
@@ -276,6 +261,7 @@ module ahb_regs (
       ADDR_IRQ_STATUS:    read_data = {24'd0, irq_status_next};
       ADDR_IRQ_ENABLE:    read_data = {24'd0, irq_enable_next};
       ADDR_SCRATCH:       read_data = scratch_next;
+      ADDR_DSI_TIMING:    read_data = {8'd0, dsi_timing_next};
       ADDR_FRAME_COUNT:   read_data = frame_count_snapshot;
       ADDR_REFUSED_COUNT: read_data = refused_count_snapshot;
       ADDR_PPS_PIC:       read_data = pps_snapshot[31:0];

@@ -139,10 +139,9 @@ module apure_dsc
   logic          link_config_req;
   logic          link_config_enable;
   logic          link_config_ack;
-  logic [3:0]    link_event_flags;
-  logic          link_event_clear_req;
-  logic [3:0]    link_event_clear_mask;
-  logic          link_event_clear_ack;
+  logic          link_event_req;
+  logic [3:0]    link_event_held;
+  logic          link_event_ack;
 
   link_rx u_link_rx (
     .clk              (lnk_clk),
@@ -162,10 +161,9 @@ module apure_dsc
     .cfg_req          (link_config_req),
     .cfg_link_enable  (link_config_enable),
     .cfg_ack          (link_config_ack),
-    .event_flags      (link_event_flags),
-    .event_clear_req  (link_event_clear_req),
-    .event_clear_mask (link_event_clear_mask),
-    .event_clear_ack  (link_event_clear_ack)
+    .event_req        (link_event_req),
+    .event_held       (link_event_held),
+    .event_ack        (link_event_ack)
   );
 
   stream_fifo u_stream_fifo (
@@ -193,6 +191,8 @@ module apure_dsc
   logic [15:0]               chunk_size;
   logic [1:0]                vc0;
   logic [1:0]                vc1;
+  logic [15:0]               line_period;
+  logic [7:0]                front_porch;
   logic                      byte_count_error;
   logic                      stream_drained;
   logic [1:0]                packetizer_idle;
@@ -200,12 +200,11 @@ module apure_dsc
   logic [NUM_ENGINES-1:0]    engine_error;
 
   logic                      core_config_req;
-  logic [4:0]                core_config_data;
+  logic [28:0]               core_config_data;
   logic                      core_config_ack;
-  logic [7:0]                core_event_flags;
-  logic                      core_event_clear_req;
-  logic [7:0]                core_event_clear_mask;
-  logic                      core_event_clear_ack;
+  logic                      core_event_req;
+  logic [7:0]                core_event_held;
+  logic                      core_event_ack;
   logic                      count_req;
   logic                      count_ack;
   logic [31:0]               frame_count;
@@ -233,6 +232,8 @@ module apure_dsc
     .chunk_size       (chunk_size),
     .vc0              (vc0),
     .vc1              (vc1),
+    .line_period      (line_period),
+    .front_porch      (front_porch),
     .byte_count_error (byte_count_error),
     .stream_drained   (stream_drained),
     .packetizer_idle  (packetizer_idle),
@@ -241,10 +242,9 @@ module apure_dsc
     .cfg_req          (core_config_req),
     .cfg_data         (core_config_data),
     .cfg_ack          (core_config_ack),
-    .event_flags      (core_event_flags),
-    .event_clear_req  (core_event_clear_req),
-    .event_clear_mask (core_event_clear_mask),
-    .event_clear_ack  (core_event_clear_ack),
+    .event_req        (core_event_req),
+    .event_held       (core_event_held),
+    .event_ack        (core_event_ack),
     .count_req        (count_req),
     .count_ack        (count_ack),
     .frame_count      (frame_count),
@@ -310,6 +310,8 @@ module apure_dsc
     .frame_end   (frame_end),
     .pic_height  (pic_height),
     .vc          (vc0),
+    .line_period (line_period),
+    .front_porch (front_porch),
     .frame_idle  (packetizer_idle[0]),
     .dsi_abort   (dsi_abort[0]),
     .px_valid    (px_valid[1:0]),
@@ -330,6 +332,8 @@ module apure_dsc
     .frame_end   (frame_end),
     .pic_height  (pic_height),
     .vc          (vc1),
+    .line_period (line_period),
+    .front_porch (front_porch),
     .frame_idle  (packetizer_idle[1]),
     .dsi_abort   (dsi_abort[1]),
     .px_valid    (px_valid[3:2]),
@@ -369,14 +373,12 @@ module apure_dsc
     .link_config_req       (link_config_req),
     .link_config_enable    (link_config_enable),
     .link_config_ack       (link_config_ack),
-    .core_event_flags      (core_event_flags),
-    .core_event_clear_req  (core_event_clear_req),
-    .core_event_clear_mask (core_event_clear_mask),
-    .core_event_clear_ack  (core_event_clear_ack),
-    .link_event_flags      (link_event_flags),
-    .link_event_clear_req  (link_event_clear_req),
-    .link_event_clear_mask (link_event_clear_mask),
-    .link_event_clear_ack  (link_event_clear_ack),
+    .core_event_req        (core_event_req),
+    .core_event_held       (core_event_held),
+    .core_event_ack        (core_event_ack),
+    .link_event_req        (link_event_req),
+    .link_event_held       (link_event_held),
+    .link_event_ack        (link_event_ack),
     .count_req             (count_req),
     .count_ack             (count_ack),
     .frame_count           (frame_count),

@@ -5,7 +5,8 @@
 // in the reorder SRAM, so either slot can take almost the whole memory while the
 // other one is being sent. The reader walks slot 0's list for 192 words, then
 // slot 1's, and a byte gearbox turns the 30-byte words, the packet headers and the
-// checksum into 64-bit output words behind a skid buffer.
+// checksum into 64-bit output words behind a skid buffer. Between frames, with
+// a nonzero line period, one sync packet goes out in each line slot.
 module dsi_packetizer (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +17,8 @@ module dsi_packetizer (
   input  logic        frame_end,
   input  logic [15:0] pic_height,
   input  logic [1:0]  vc,
+  input  logic [15:0] line_period,
+  input  logic [7:0]  front_porch,
   output logic        frame_idle,
   output logic        dsi_abort,
 
@@ -40,23 +43,32 @@ module dsi_packetizer (
   localparam logic [5:0] DT_RGB888 = 6'h3E;
   localparam logic [15:0] LINE_BYTES = 16'd11520;
 
+  // cycles from a slot's decision to its transfer at the port, with ready high
+  localparam logic [15:0] LINE_SLOT_LEAD = 16'd6;
+
   // frame settings
 
   logic        writing;
   logic [1:0]  frame_vc;
   logic [15:0] height_last;
+  logic [15:0] frame_line_period;
+  logic        blank_enable;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       writing <= 1'b0;
       frame_vc <= '0;
       height_last <= '0;
+      frame_line_period <= '0;
+      blank_enable <= 1'b0;
     end else if (frame_end) begin
       writing <= 1'b0;
     end else if (frame_start) begin
       writing <= 1'b1;
       frame_vc <= vc;
       height_last <= pic_height - 16'd1;
+      frame_line_period <= line_period;
+      blank_enable <= line_period != '0;
     end
 
   // block lists
@@ -337,6 +349,18 @@ module dsi_packetizer (
   logic [7:0]   vsync_ecc;
   logic [7:0]   hsync_ecc;
   logic [7:0]   header_ecc;
+  logic         blanking;
+  logic         vsync_sent;
+  logic [7:0]   porch_left;
+  logic         start_waiting;
+  logic         line_slot_open;
+  logic         line_slot_vsync;
+  logic         sync_push;
+  logic         sync_sent;
+  logic [1:0]   syncs_queued;
+  logic [15:0]  line_slot_reload;
+  logic [15:0]  line_slot_wait;
+  logic         line_slot_due;
 
   dsi_ecc u_vsync_ecc (
     .header ({16'd0, frame_vc, DT_VSYNC_START}),
@@ -365,11 +389,54 @@ module dsi_packetizer (
   assign word_step = read_grant || zero_step;
   assign frame_idle = state == IDLE && !start_pending;
 
+  // line slot timer
+  //
+  // Every short packet at the port is a sync packet. We see its transfer one
+  // cycle late, so that dsi_ready feeds only one flop here. A line slot opens
+  // LINE_SLOT_LEAD cycles before its packet is due at the port, so a line
+  // period below LINE_SLOT_LEAD gives slots LINE_SLOT_LEAD cycles apart.
+  assign sync_push = item_push && item_last && item_length == 5'd4;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      sync_sent <= 1'b0;
+      syncs_queued <= '0;
+      line_slot_reload <= '0;
+      line_slot_wait <= '0;
+      line_slot_due <= 1'b0;
+    end else begin
+      sync_sent <= dsi_valid && dsi_ready && dsi_last && !dsi_keep[4];
+      syncs_queued <= syncs_queued + 2'(sync_push) - 2'(sync_sent);
+
+      // The blanking keeps the period of the frame before it.
+      if (!blanking)
+        line_slot_reload <= frame_line_period > LINE_SLOT_LEAD ? frame_line_period - LINE_SLOT_LEAD : '0;
+
+      if (sync_sent) begin
+        line_slot_wait <= line_slot_reload;
+        line_slot_due <= 1'b0;
+      end else begin
+        line_slot_due <= line_slot_wait == '0;
+        if (line_slot_wait != '0)
+          line_slot_wait <= line_slot_wait - 16'd1;
+      end
+    end
+
+  // A frame that starts before its Vsync Start has gone takes the VSYNC state
+  // at once, as without blanking.
+  assign start_waiting = start_pending && !frame_end;
+  assign line_slot_open = state == IDLE && blanking && line_slot_due && !item_valid && syncs_queued == '0
+                          && !(start_waiting && !vsync_sent);
+  assign line_slot_vsync = !vsync_sent && porch_left == '0;
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       state <= IDLE;
       start_pending <= 1'b0;
       aborting <= 1'b0;
+      blanking <= 1'b0;
+      vsync_sent <= 1'b0;
+      porch_left <= '0;
       dsi_abort <= 1'b0;
       line <= '0;
       read_word <= '0;
@@ -424,7 +491,11 @@ module dsi_packetizer (
       if (frame_end) begin
         start_pending <= 1'b0;
         case (state)
-          VSYNC, HSYNC, HEADER: state <= IDLE;
+          VSYNC, HSYNC, HEADER: begin
+            state <= IDLE;
+            blanking <= blank_enable;
+            vsync_sent <= 1'b0;
+          end
           DATA: begin
             aborting <= 1'b1;
             dsi_abort <= 1'b1;
@@ -435,9 +506,10 @@ module dsi_packetizer (
       end else begin
         case (state)
           IDLE: begin
-            if (start_pending) begin
+            if (start_pending && !(blanking && vsync_sent)) begin
               state <= VSYNC;
               start_pending <= 1'b0;
+              blanking <= 1'b0;
               line <= '0;
             end
           end
@@ -488,6 +560,8 @@ module dsi_packetizer (
               if (aborting || line == height_last) begin
                 state <= IDLE;
                 aborting <= 1'b0;
+                blanking <= blank_enable;
+                vsync_sent <= 1'b0;
               end else begin
                 line <= line + 16'd1;
                 state <= HSYNC;
@@ -499,8 +573,34 @@ module dsi_packetizer (
         endcase
       end
 
-      if (frame_start)
+      // blanking line slots
+      if (line_slot_open) begin
+        item_valid <= 1'b1;
+        item_length <= 5'd4;
+        item_payload <= 1'b0;
+        item_last <= 1'b1;
+        if (line_slot_vsync)
+          item_data <= {208'd0, vsync_ecc, 16'd0, frame_vc, DT_VSYNC_START};
+        else
+          item_data <= {208'd0, hsync_ecc, 16'd0, frame_vc, DT_HSYNC_START};
+
+        // the next frame's first line, or blanking
+        if (start_waiting) begin
+          state <= HEADER;
+          start_pending <= 1'b0;
+          blanking <= 1'b0;
+          line <= '0;
+        end else if (porch_left != '0) begin
+          porch_left <= porch_left - 8'd1;
+        end else if (line_slot_vsync) begin
+          vsync_sent <= 1'b1;
+        end
+      end
+
+      if (frame_start) begin
         start_pending <= 1'b1;
+        porch_left <= front_porch;
+      end
     end
 
   // byte gearbox

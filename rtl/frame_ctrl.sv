@@ -4,7 +4,7 @@
 // pps_decode and then accept the frame (frame_start, with the fields held for the
 // frame) or refuse it, and answer on fs_ack. A frame end waits until both
 // packetizers have sent the frame, or a fixed time at most, pulses frame_end and
-// answers on fe_ack once the FIFO has drained. Configuration, event flags and
+// answers on fe_ack once the FIFO has drained. Configuration, events and
 // counters cross to the bus domain by request and acknowledge.
 module frame_ctrl
   import apure_pkg::*;
@@ -34,6 +34,8 @@ module frame_ctrl
   output logic [15:0]             chunk_size,
   output logic [1:0]              vc0,
   output logic [1:0]              vc1,
+  output logic [15:0]             line_period,
+  output logic [7:0]              front_porch,
 
   // status from the datapath
   input  logic                    byte_count_error,
@@ -42,16 +44,15 @@ module frame_ctrl
   input  logic [1:0]              dsi_abort,
   input  logic [NUM_ENGINES-1:0]  engine_error,
 
-  // configuration {vc1, vc0, core_enable} from the bus domain
+  // configuration {front_porch, line_period, vc1, vc0, core_enable} from the bus domain
   input  logic                    cfg_req,
-  input  logic [4:0]              cfg_data,
+  input  logic [28:0]             cfg_data,
   output logic                    cfg_ack,
 
   // events, bit positions as in IRQ_STATUS
-  output logic [7:0]              event_flags,
-  input  logic                    event_clear_req,
-  input  logic [7:0]              event_clear_mask,
-  output logic                    event_clear_ack,
+  output logic                    event_req,
+  output logic [7:0]              event_held,
+  input  logic                    event_ack,
 
   // counter and readback snapshot
   input  logic                    count_req,
@@ -98,10 +99,10 @@ module frame_ctrl
 
   // configuration, applied between frames
 
-  logic [4:0] cfg_received;
-  logic       core_enable;
+  logic [28:0] cfg_received;
+  logic        core_enable;
 
-  config_receiver #(.WIDTH(5)) u_config (
+  config_receiver #(.WIDTH(29)) u_config (
     .clk   (clk),
     .rst_n (bus_cross_rst_n),
     .req   (cfg_req),
@@ -115,10 +116,14 @@ module frame_ctrl
       core_enable <= 1'b0;
       vc0 <= '0;
       vc1 <= '0;
+      line_period <= '0;
+      front_porch <= '0;
     end else if (state == IDLE) begin
       core_enable <= cfg_received[0];
       vc0 <= cfg_received[2:1];
       vc1 <= cfg_received[4:3];
+      line_period <= cfg_received[20:5];
+      front_porch <= cfg_received[28:21];
     end
 
   // PPS capture and decode
@@ -354,14 +359,13 @@ module frame_ctrl
     event_set[EVENT_DSI_ABORT] = |dsi_abort;
   end
 
-  sticky_events #(.WIDTH(8)) u_events (
-    .clk        (clk),
-    .rst_n      (bus_cross_rst_n),
-    .set        (event_set),
-    .flags      (event_flags),
-    .clear_req  (event_clear_req),
-    .clear_mask (event_clear_mask),
-    .clear_ack  (event_clear_ack)
+  event_send #(.WIDTH(8)) u_events (
+    .clk   (clk),
+    .rst_n (bus_cross_rst_n),
+    .set   (event_set),
+    .req   (event_req),
+    .held  (event_held),
+    .ack   (event_ack)
   );
 
   // counters and their snapshot

@@ -1,11 +1,13 @@
 // Link receiver: lane symbols in, stream words and frame handshakes out
 //
-// We measure the lane skew on every blanking start (BS) and delay each lane so
-// that the four BS symbols line up. A line parser then walks the four symbol
-// times of each clock, keeps the active bytes up to the line's budget of
-// slices_per_line * chunk_size, and packs them into 128-bit words for the
-// stream FIFO. A separate path checks the PPS packet's parity and holds it in
-// a clock-gated register bank for the frame start handshake.
+// Each lane is descrambled ahead of the deskew, because its LFSR restarts at
+// that lane's own SR. We measure the lane skew on every line start (BS, or SR
+// in its place) and delay each lane so that the four line starts line up. A
+// line parser then walks the four symbol times of each clock, keeps the active
+// bytes up to the line's budget of slices_per_line * chunk_size, and packs
+// them into 128-bit words for the stream FIFO. A separate path checks the PPS
+// packet's parity and holds it in a clock-gated register bank for the frame
+// start handshake.
 module link_rx #(
   parameter int LOST_CYCLES_LOG2 = 13
 ) (
@@ -31,14 +33,14 @@ module link_rx #(
   input  logic          cfg_link_enable,
   output logic          cfg_ack,
 
-  output logic [3:0]    event_flags,
-  input  logic          event_clear_req,
-  input  logic [3:0]    event_clear_mask,
-  output logic          event_clear_ack
+  output logic          event_req,
+  output logic [3:0]    event_held,
+  input  logic          event_ack
 );
 
   // control codes
   localparam logic [8:0] CODE_BS = 9'h1BC;
+  localparam logic [8:0] CODE_SR = 9'h11C;
   localparam logic [8:0] CODE_BE = 9'h1FB;
   localparam logic [8:0] CODE_SS = 9'h15C;
   localparam logic [8:0] CODE_SE = 9'h1FD;
@@ -84,25 +86,36 @@ module link_rx #(
     .q     ({fe_ack_sync, fs_ack_sync})
   );
 
-  // input register and lane history
+  // input register, descramblers and lane history
   logic [143:0] raw_word;
+  logic [143:0] descrambled;
   logic [143:0] history1;
   logic [143:0] history2;
   logic [143:0] history3;
 
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    lane_descrambler u_descrambler (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scrambled   (raw_word[36*l +: 36]),
+      .descrambled (descrambled[36*l +: 36])
+    );
+  end
+
   always_ff @(posedge clk) begin
     raw_word <= lnk_sym;
-    history1 <= raw_word;
+    history1 <= descrambled;
     history2 <= history1;
     history3 <= history2;
   end
 
   // skew measurement
 
-  // A window opens at the first lane that shows BS and closes when all four
-  // have shown it, at most two clocks later (8 symbol times of skew).
+  // A window opens at the first lane that shows a line start and closes when
+  // all four have shown it, at most two clocks later (8 symbol times of skew).
   logic       lane_hit [4];
   logic [1:0] lane_slot [4];
+  logic [3:0] lane_seed;
   logic       window_open;
   logic [1:0] window_cycle;
   logic [3:0] arrival_seen;
@@ -126,11 +139,15 @@ module link_rx #(
     for (int l = 0; l < 4; l++) begin
       lane_hit[l] = 1'b0;
       lane_slot[l] = 2'd0;
-      for (int s = 3; s >= 0; s--)
-        if (raw_word[36*l + 9*s +: 9] == CODE_BS) begin
+      lane_seed[l] = 1'b0;
+      for (int s = 3; s >= 0; s--) begin
+        if (raw_word[36*l + 9*s +: 9] == CODE_BS || raw_word[36*l + 9*s +: 9] == CODE_SR) begin
           lane_hit[l] = 1'b1;
           lane_slot[l] = 2'(s);
         end
+        if (raw_word[36*l + 9*s +: 9] == CODE_SR)
+          lane_seed[l] = 1'b1;
+      end
     end
 
   always_comb begin
@@ -228,6 +245,18 @@ module link_rx #(
       end
     end
 
+  // descrambler alignment
+
+  // Until every lane has shown SR since the reset and since link_enable was
+  // last set, its descrambler output is noise, so the parser ignores the stream.
+  logic [3:0] lane_seeded;
+
+  always_ff @(posedge clk)
+    if (!rst_n || !link_enable)
+      lane_seeded <= 4'd0;
+    else
+      lane_seeded <= lane_seeded | lane_seed;
+
   // The lock state travels with the word it applies to.
   always_ff @(posedge clk) begin
     aligned <= deskewed;
@@ -238,7 +267,7 @@ module link_rx #(
       aligned_locked <= 1'b0;
       aligned_lost <= 1'b0;
     end else begin
-      aligned_locked <= locked;
+      aligned_locked <= locked && &lane_seeded;
       aligned_lost <= stream_lost;
     end
 
@@ -315,13 +344,20 @@ module link_rx #(
     if (!aligned_locked || aligned_lost)
       state = PARSE_IDLE;
 
+    // The parser may have seen an active line in the clocks before the gate
+    // closed. Forgetting it lets link_enable be set again.
+    if (!aligned_locked) begin
+      next_active_seen = 1'b0;
+      next_first_line = 1'b0;
+    end
+
     for (int s = 0; s < 4; s++) begin
       // A control code must be the same on all lanes once they are aligned.
       if (aligned[s][0][8] || aligned[s][1][8] || aligned[s][2][8] || aligned[s][3][8])
         if (aligned[s][1] != aligned[s][0] || aligned[s][2] != aligned[s][0] || aligned[s][3] != aligned[s][0])
           lane_mismatch = aligned_locked;
 
-      if (aligned_locked && aligned[s][0] == CODE_BS) begin
+      if (aligned_locked && (aligned[s][0] == CODE_BS || aligned[s][0] == CODE_SR)) begin
         state = PARSE_VBID;
         bs_seen = 1'b1;
       end else begin
@@ -651,12 +687,13 @@ module link_rx #(
     end
 
   // A new PPS packet replaces the old one, and every vertical blanking
-  // starts without one.
+  // starts without one. An ignored stream keeps none, so that the first
+  // frame after SR waits for a PPS of its own.
   always_ff @(posedge clk)
     if (!rst_n || !core_cross_rst_n) begin
       pps_pass <= 1'b0;
       pps_held <= 1'b0;
-    end else if (vblank_start || aligned_lost) begin
+    end else if (vblank_start || aligned_lost || !aligned_locked) begin
       pps_pass <= 1'b0;
       pps_held <= 1'b0;
     end else if (pps_word_take && pps_word_index == 4'd0) begin
@@ -754,14 +791,13 @@ module link_rx #(
 
   assign event_set = {lane_error_set || mismatch_set, dropped_set, parity_error_set, overflow_set};
 
-  sticky_events #(.WIDTH(4)) u_events (
-    .clk        (clk),
-    .rst_n      (bus_cross_rst_n),
-    .set        (event_set),
-    .flags      (event_flags),
-    .clear_req  (event_clear_req),
-    .clear_mask (event_clear_mask),
-    .clear_ack  (event_clear_ack)
+  event_send #(.WIDTH(4)) u_events (
+    .clk   (clk),
+    .rst_n (bus_cross_rst_n),
+    .set   (event_set),
+    .req   (event_req),
+    .held  (event_held),
+    .ack   (event_ack)
   );
 
 endmodule
