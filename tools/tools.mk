@@ -62,3 +62,14 @@ define shift_sim
 	poppy sim -nospecify --threads 4 --timescale 1ns/1ps --top scan_shift_tb $(foreach model,$(1),-v $(model)) \
 	  tb/macros/*.v $(2) tb/scan_shift_tb.sv +chains=$(3) > $(4) 2>&1 || (grep -v '^PASS' $(4) | tail -30; exit 1)
 endef
+
+# Unit testbenches of single RTL units, run by the simulator on the whole RTL with the macro models
+UNIT_BENCHES = lane_descrambler_tb event_transfer_tb dsi_blanking_tb
+.PHONY: unit-tests
+unit-tests:
+	mkdir -p $(BUILD)/unit
+	for bench in $(UNIT_BENCHES); do \
+	  poppy sim --timescale 1ns/1ps $(RTL_FILES) tb/macros/*.v $(RESET_CHECK_CELLS) tb/$$bench.sv --top $$bench \
+	    > $(BUILD)/unit/$$bench.log 2>&1 || { tail -20 $(BUILD)/unit/$$bench.log; exit 1; }; \
+	  grep -H " PASS" $(BUILD)/unit/$$bench.log || exit 1; \
+	done
