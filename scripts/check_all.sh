@@ -1,6 +1,7 @@
 #!/bin/bash
-# Project checks: lock, function, coverage and mutants, the model's self tests, the four-state reset check, the
-# flow through placement, the size check, equivalence, early sign-off, the floorplan check and the scan shift check.
+# Project checks: lock, function, coverage and mutants, the model's self tests, the four-state reset check, the unit
+# testbenches, the flow through placement, the size check, equivalence, early sign-off, the floorplan check and the
+# scan shift check.
 # Each step runs even if an earlier one failed, unless it needs that one's output. MUTANT_JOBS sets the
 # simulator jobs of the mutant check.
 set -u
@@ -29,6 +30,7 @@ step lock signoff lock
 step codec python3 -m model.dsc_codec --selftest
 step model python3 -m model.selftest --quick
 step reset make reset-check
+step units make unit-tests
 step function signoff run signoff/apure_dsc.toml --only lock,design,bench,coverage,mutants --out build/ci/function \
     -j "${MUTANT_JOBS:-12}"
 step flow make ci-flow
