@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below was shown with a failing case. The plan now carries every fix, and no
-requirement was eased. Rows R12 onwards were found later in this project and reviewed the same way. The last
+requirement was eased. Rows R12 onwards were found later in this project and reviewed the same way, R17 to R19 by a second reading of the plan and the requirements. The last
 column names the testbench run (``+test=NAME``), model check or sign-off check that covers the row. A row whose
 run does not pass yet is marked *open* there, with the run's state in the README.
 
@@ -74,8 +74,8 @@ run does not pass yet is marked *open* there, with the run's state in the README
      - Two overflow events within one ``hclk`` period flip a toggle twice, so ``hclk`` sees none and ``irq`` stays
        low during data loss.
      - minor
-     - Sticky flags in the source domain, their level synchronized, cleared from ``hclk`` by request and
-       acknowledge.
+     - Events are held in their own domain until ``hclk`` has taken them, so none is lost between two ``hclk``
+       edges. The present scheme is the one of R19.
      - ``+test=regs`` (back-to-back events, a clear that meets a new event)
    * - R8
      - A budget on ``lnk_*`` would ask an input delay of 2.2 ns of ``lnk_rst_n``, which an asynchronous input
@@ -113,7 +113,10 @@ run does not pass yet is marked *open* there, with the run's state in the README
        started packet is completed with zeros at the port's own pace. The next frame start must come 17,000
        cycles after the frame end. A link reset during the drain loses the FIFO's words, which the interface
        states.
-     - every run that compares whole frames, and ``+test=stream +case=parity,truncated`` for the time-out path
+     - every run that compares whole frames, and ``+test=stream +case=parity,truncated`` for the time-out path.
+       A second reading of the plan found the same case again (a 7 bpp frame whose engine 3 has not begun its
+       last line when the frame end comes). In ``+test=workload`` the frame end comes one link word after the
+       last byte, and port 1 still sends the whole frame 4.3 us later with no event raised
    * - R13
      - The first synthesis gave 168,858 cells (33,571 in each engine) against the planned 50,000 and the sign-off
        ceiling of 150,000. 37,000 of them are hold multiplexers in front of enabled flops. The 310 x 194 um core
@@ -138,7 +141,8 @@ run does not pass yet is marked *open* there, with the run's state in the README
        it, would both be wrong.
      - minor
      - The 400 x 250 um core is a working outline only. The base outline is fixed at 50% from the first routed
-       cell area, and the strip from the base's measured utilization.
+       cell area, and the strip from the base's measured utilization. The first routed pass gave 24,037 um2 of
+       cells, so the base core is 376 x 235 um.
      - the floorplan check of utilization on the first routed base and on the shortened outline
    * - R16
      - After ``hresetn``, ``CTRL`` is 0, so the link ignores the stream and every PPS is refused, while the
@@ -147,3 +151,39 @@ run does not pass yet is marked *open* there, with the run's state in the README
      - The interface states that after ``hresetn`` the promise holds from the first frame boundary after software
        writes ``CTRL`` again.
      - ``+test=bus_reset`` (rewrites ``CTRL`` in the first cycle after ``hresetn`` and checks the next frame)
+   * - R17
+     - The DSI ports run in video mode, where a panel counts sync and back-porch lines, each opened by a sync
+       packet, between Vsync Start and the first pixel line. The core sent Vsync Start only where a frame began,
+       about one line time before the pixels, and then nothing for about 600 line times. A panel set for 8
+       back-porch lines loses or misplaces the top of the picture.
+     - serious
+     - A ``DSI_TIMING`` register gives the line period in core cycles and the front porch in lines. After a
+       frame's last packet each port sends one Hsync Start per line period, the Vsync Start after the front
+       porch, and Hsync Starts until the next frame's first line, which goes in a line slot. Software sets the
+       front porch so that the panel's back porch follows from the link's blanking. A line period of 0 keeps the
+       old packets.
+     - ``+test=stream`` runs with ``+case=...,blanking`` at line periods of 1975, 1200 (random ``ready``) and
+       5200 (Vsync Start at the frame start), which check the porch count and every slot to the cycle; the unit
+       testbench ``dsi_blanking_tb``
+   * - R18
+     - DisplayPort scrambles data before 8b/10b, and the plan had no unit descramble it. With scrambled symbols
+       from the PHY every byte is wrong, the PPS parity check fails and no frame ever starts, while the project's
+       own unscrambled streams pass every test. Every 512th blanking start also comes as SR, which the receiver
+       did not accept.
+     - serious
+     - The PHY delivers scrambled symbols. Each lane is descrambled ahead of deskew with the DisplayPort 1.x
+       LFSR, which SR re-seeds, and SR counts as a line start. The receiver ignores the stream until every lane
+       has seen an SR. Every case is scrambled and starts with SR.
+     - every bench run (scrambled cases), ``tu86`` with SR every 3 lines and lane skew; the model's self test
+       and the unit testbench ``lane_descrambler_tb`` with the published check value; the alignment gate in the
+       bench
+   * - R19
+     - The sticky flag sat in the source domain and a clear from ``hclk`` took two to three source cycles to
+       reach it. An error 5 ns after a completed clear found the flag set, changed nothing, and was then erased,
+       so an event after the clear was never reported.
+     - minor
+     - ``IRQ_STATUS`` is held on ``hclk``, where a clear acts at once and an event in the same cycle wins. Each
+       domain keeps pending bits and moves them by a four-phase request with the bits held. An event after the
+       clear's data phase sets the bit again within 12 ``hclk`` cycles and 9 of its own clock.
+     - ``+test=events`` (clears timed 1 to 16 cycles before the next event, and core and link resets that must
+       leave ``IRQ_STATUS`` alone); the unit testbench ``event_transfer_tb``

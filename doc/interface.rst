@@ -417,9 +417,9 @@ and the four-phase handshake then returns to idle. An event in the cycle in whic
 stays pending for the next batch.
 
 An event that arrives in ``hclk`` in the same cycle as a clear of its bit leaves the bit set. An event that
-happens after the data phase of the clear has ended always sets the bit again, within 10 ``hclk`` cycles plus
-7 cycles of its own domain's clock. That bound covers a batch that has just left without the event, the rest of
-its handshake, and the next batch. An event that happens earlier may or may not survive the clear. Two events of
+happens after the data phase of the clear has ended always sets the bit again, within 12 ``hclk`` cycles plus
+9 cycles of its own domain's clock. That bound covers a batch that has just left without the event, the rest of
+its handshake, and the next batch, with one cycle of phase at each synchronizer. An event that happens earlier may or may not survive the clear. Two events of
 one kind in quick succession set the bit once, and neither is lost.
 
 ``CTRL``, ``DSI_CFG`` and ``DSI_TIMING`` take effect in the core and the link at the next frame boundary after the
