@@ -6,6 +6,13 @@ read_verilog $build/synth/apure_dsc.v
 link_design apure_dsc
 read_constraints
 
+# Reset bypass gates
+# The test bypass of each reset synchronizer is built from kit gates, so that case analysis on test_mode cuts
+# the raw pin from the logic. Repair must neither resize nor restructure them.
+set bypass_gates [get_cells {*_reset_sync.u_*_gate *_reset_sync.u_test_inverter}]
+if {[llength $bypass_gates] != 8} { error "found [llength $bypass_gates] reset bypass gates, expected 8" }
+set_dont_touch $bypass_gates
+
 # Outline
 # Whole rows and sites, with the die exactly CORE_MARGIN larger on each side
 set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getSite]
