@@ -48,7 +48,7 @@ equivalence: $(EQ_NETLIST)
 
 # Four-state reset check: the simulator runs tb/reset_x_tb.sv on the RTL, with the kit's sequential cell models
 # for the clock gate, and fails on any unknown control output after reset.
-RESET_CHECK_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_CHECK_CELLS = $(foreach kind,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(kind).v)
 .PHONY: reset-check
 reset-check:
 	mkdir -p $(BUILD)/reset_check
