@@ -85,16 +85,16 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=stream +case=tu86,history,parity,truncated",
-      "+test=stream +case=basic,ppschange +ready_random +ready_pct=85 +seed=7",
+      "+test=stream +case=basic:basic:basic,ppschange,blanking +link_enable_late +ready_random +ready_pct=85 +seed=7 +dsi_line_period=1200",
       "+test=flat +case=flatbusy",
-      "+test=stream +case=rclimit,tall",
-      "+test=stream +case=slicestart",
+      "+test=stream +case=rclimit,tall,blanking +dsi_line_period=5200",
+      "+test=stream +case=slicestart,blanking",
       "+test=overflow +case=overflow",
       "+test=core_reset +case=basic:basic:basic +ready_random +ready_pct=90 +seed=11",
       "+test=link_reset +case=basic:basic:basic",
       "+test=bus_reset +case=basic:basic:basic",
       "+test=regs +case=refused",
-      "+test=events +case=events +ready_random +ready_pct=85 +seed=5 +reset_after_clear=0"
+      "+test=events +case=events +ready_random +ready_pct=85 +seed=5 +reset_in_frame=0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,8 +9,12 @@ module apure_dsc_tb;
   localparam real LINK_DRIVE = 1.0;
   localparam int EVENT_CHECK_WORDS = 100;
   localparam int HOLD_AFTER_START_WORDS = 100;
+  localparam int SLOT_AT_ONCE_CYCLES = 4;
+  localparam int EVENT_SETTLE_CYCLES = 40;
 
   localparam logic [8:0] SYMBOL_BS = 9'h1BC;
+  localparam logic [8:0] SYMBOL_SR = 9'h11C;
+  localparam logic [8:0] SYMBOL_SS = 9'h15C;
   localparam logic [5:0] TYPE_VSYNC = 6'h01;
   localparam logic [5:0] TYPE_HSYNC = 6'h21;
 
@@ -21,6 +25,7 @@ module apure_dsc_tb;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h010;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h014;
   localparam logic [11:0] REG_SCRATCH = 12'h018;
+  localparam logic [11:0] REG_DSI_TIMING = 12'h01C;
   localparam logic [11:0] REG_FRAME_COUNT = 12'h020;
   localparam logic [11:0] REG_REFUSED_COUNT = 12'h024;
   localparam logic [11:0] REG_PPS_PIC = 12'h030;
@@ -29,7 +34,7 @@ module apure_dsc_tb;
   localparam logic [31:0] ID_VALUE = 32'h4453_4301;
 
   localparam logic [31:0] EVENT_FIFO_OVERFLOW = 32'h01;
-  localparam logic [31:0] EVENTS_LINK = 32'h43;
+  localparam logic [31:0] EVENTS_TIMED = 32'h06;
   localparam logic [31:0] EVENTS_ALL = 32'hFF;
   localparam logic [31:0] EVENTS_ABANDON = 32'hB8;
 
@@ -229,6 +234,12 @@ module apure_dsc_tb;
   outcome_t link_outcome[$];
   int link_position = -1;
   bit link_done = 1'b0;
+  realtime link_start_time = 0.0;
+
+  // words are driven one per link clock from word 0 on
+  function automatic realtime link_word_time(int word);
+    return link_start_time + word * LINK_PERIOD;
+  endfunction
 
   task automatic read_link(string path);
     int file;
@@ -248,21 +259,39 @@ module apure_dsc_tb;
     $fclose(file);
   endtask
 
-  // A frame's active lines run from the first BS whose VB-ID has the vertical
-  // blanking flag clear to the next BS that has it set, as seen on lane 0.
+  // A frame's active lines run from the first line start (BS or SR) whose
+  // VB-ID has the vertical blanking flag clear to the next one that has it set,
+  // as seen on lane 0. Lane 0 is descrambled from its first SR on, so a stream
+  // that never sends SR is read as it stands.
   function automatic void find_link_frames();
     bit in_blanking;
     bit expect_vbid;
+    bit aligned;
     int bs_word;
     logic [8:0] symbol;
+    logic [15:0] lfsr;
+    logic [7:0] key;
     link_active_start.delete();
     link_active_end.delete();
     in_blanking = 1'b1;
     expect_vbid = 1'b0;
+    aligned = 1'b0;
+    lfsr = 16'hFFFF;
     bs_word = 0;
     foreach (link_words[i]) begin
       for (int s = 0; s < 4; s++) begin
         symbol = link_words[i][9 * s +: 9];
+        if (symbol == SYMBOL_SR) begin
+          lfsr = 16'hFFFF;
+          aligned = 1'b1;
+        end else if (aligned) begin
+          for (int k = 0; k < 8; k++) begin
+            key[k] = lfsr[15];
+            lfsr = {lfsr[14:0], 1'b0} ^ (lfsr[15] ? 16'h0039 : 16'h0000);
+          end
+          if (!symbol[8])
+            symbol[7:0] ^= key;
+        end
         if (expect_vbid) begin
           expect_vbid = 1'b0;
           if (!symbol[0] && in_blanking) begin
@@ -273,7 +302,7 @@ module apure_dsc_tb;
             in_blanking = 1'b1;
           end
         end
-        if (symbol == SYMBOL_BS) begin
+        if (symbol == SYMBOL_BS || symbol == SYMBOL_SR) begin
           expect_vbid = 1'b1;
           bs_word = i;
         end
@@ -297,6 +326,10 @@ module apure_dsc_tb;
 
   function automatic bit is_vsync(dsi_word_t word);
     return is_short(word) && word.data[5:0] == TYPE_VSYNC;
+  endfunction
+
+  function automatic bit is_hsync(dsi_word_t word);
+    return is_short(word) && word.data[5:0] == TYPE_HSYNC;
   endfunction
 
   task automatic read_expected(int port, string path);
@@ -445,6 +478,27 @@ module apure_dsc_tb;
   int frame_word[2];
   realtime line_start_time[2][$];
   int line_start_frame[2][$];
+  realtime hsync_time[2];
+
+  // blanking lines between frames, when the case sets DSI_TIMING
+  typedef enum int {PORT_IDLE, PORT_LINES, PORT_BLANKING} port_phase_t;
+  int dsi_line_period = 0;
+  int dsi_front_porch = 0;
+  longint core_cycle = 0;
+  port_phase_t port_phase[2];
+  longint last_sync_cycle[2];
+  longint frame_done_cycle[2];
+  int porch_hsyncs[2];
+  int blanking_packets[2];
+  bit vsync_sent[2];
+  bit vsync_at_once[2];
+  bit after_vsync[2];
+  bit line_hsync_held[2];
+  int slots_on_time[2];
+  int slots_at_once[2];
+  int vsyncs_early[2];
+  int hsyncs_unlisted[2];
+  int tail_packets[2];
 
   bit ready_random = 1'b0;
   int ready_percent = 85;
@@ -502,6 +556,16 @@ module apure_dsc_tb;
       frame_word[p] = 0;
       line_start_time[p].delete();
       line_start_frame[p].delete();
+      port_phase[p] = PORT_IDLE;
+      blanking_packets[p] = 0;
+      slots_on_time[p] = 0;
+      slots_at_once[p] = 0;
+      vsyncs_early[p] = 0;
+      hsyncs_unlisted[p] = 0;
+      tail_packets[p] = 0;
+      after_vsync[p] = 1'b0;
+      line_hsync_held[p] = 1'b0;
+      vsync_at_once[p] = 1'b0;
       low_cycles[p] = 0;
       hold_low[p] = 1'b0;
       window_frame[p] = -1;
@@ -510,16 +574,97 @@ module apure_dsc_tb;
     last_transfer = $realtime;
   endfunction
 
+  // With blanking lines a port is complete once the last frame's front porch,
+  // its Vsync Start and one more Hsync Start have been sent.
   function automatic bit port_complete(int p);
-    return port_failed[p] || (position[p] >= expected[p].size() && !seeking[p]);
+    if (port_failed[p])
+      return 1'b1;
+    if (dsi_line_period > 0 && !(port_phase[p] == PORT_BLANKING && blanking_packets[p] >= dsi_front_porch + 2))
+      return 1'b0;
+    return position[p] >= expected[p].size() && !seeking[p];
   endfunction
 
-  function automatic void compare_word(int p, dsi_word_t word);
+  // Blanking slots, checked at each sync packet's transfer. A slot comes
+  // line_period cycles after the previous sync transfer, or at once if that
+  // time had passed when the frame's last packet was done. A packet that waited
+  // on ready only has to be late, and the next slot counts from its transfer.
+  function automatic void check_sync_slot(int p, dsi_word_t word, bit waited);
+    longint slot;
+    bit vsync;
+    vsync = is_vsync(word);
+    if (port_phase[p] == PORT_IDLE && vsync)
+      vsync_at_once[p] = 1'b1;
+    if (port_phase[p] == PORT_BLANKING) begin
+      slot = last_sync_cycle[p] + dsi_line_period;
+      if (blanking_packets[p] == 0 && slot <= frame_done_cycle[p] + SLOT_AT_ONCE_CYCLES) begin
+        if (!waited && core_cycle > frame_done_cycle[p] + SLOT_AT_ONCE_CYCLES)
+          fail($sformatf("dsi%0d first blanking packet %0d cycles after the frame's last packet, expected at once",
+                         p, core_cycle - frame_done_cycle[p]));
+        slots_at_once[p]++;
+      end else if (vsync_at_once[p]) begin
+        // the first line follows a Vsync Start sent at once
+      end else if (vsync && !vsync_sent[p] && core_cycle < slot && !waited) begin
+        vsync_at_once[p] = 1'b1;
+        vsyncs_early[p]++;
+        $display("BENCH NOTE dsi%0d Vsync Start at once for a frame that started, %0d cycles before its slot", p,
+                 slot - core_cycle);
+      end else if (waited && core_cycle < slot) begin
+        fail($sformatf("dsi%0d %s Start %0d cycles after the previous sync packet, expected %0d or later", p,
+                       vsync ? "Vsync" : "Hsync", core_cycle - last_sync_cycle[p], slot - last_sync_cycle[p]));
+      end else if (!waited && core_cycle != slot) begin
+        fail($sformatf("dsi%0d %s Start %0d cycles after the previous sync packet with ready high, expected %0d", p,
+                       vsync ? "Vsync" : "Hsync", core_cycle - last_sync_cycle[p], slot - last_sync_cycle[p]));
+      end else if (!waited) begin
+        slots_on_time[p]++;
+      end
+      if (vsync) begin
+        if (vsync_sent[p])
+          fail($sformatf("dsi%0d second Vsync Start in one blanking", p));
+        else if (vsync_at_once[p] ? porch_hsyncs[p] > dsi_front_porch : porch_hsyncs[p] != dsi_front_porch)
+          fail($sformatf("dsi%0d Vsync Start after %0d front porch Hsync Starts, expected %0d", p, porch_hsyncs[p],
+                         dsi_front_porch));
+        vsync_sent[p] = 1'b1;
+      end else if (!vsync_sent[p]) begin
+        porch_hsyncs[p]++;
+      end
+      blanking_packets[p]++;
+    end
+    last_sync_cycle[p] = core_cycle;
+  endfunction
+
+  // A frame's last packet is a long one not followed by another active line.
+  function automatic bit ends_frame(int p, int index);
+    if (is_short(expected[p][index]) || !expected[p][index].last)
+      return 1'b0;
+    return !(index + 2 < expected[p].size() && is_hsync(expected[p][index + 1]) && !is_short(expected[p][index + 2]));
+  endfunction
+
+  function automatic void enter_blanking(int p);
+    int f;
+    port_phase[p] = PORT_BLANKING;
+    frame_done_cycle[p] = core_cycle;
+    porch_hsyncs[p] = 0;
+    blanking_packets[p] = 0;
+    vsync_sent[p] = 1'b0;
+    vsync_at_once[p] = 1'b0;
+    f = frame_link[frame_index[p]];
+    if (f < link_active_end.size() && link_active_end[f] < link_words.size())
+      $display("BENCH NOTE dsi%0d sent expected frame %0d in full %0.1f ns after the end of link frame %0d", p,
+               frame_index[p], $realtime - link_word_time(link_active_end[f]), f);
+  endfunction
+
+  function automatic void compare_word(int p, dsi_word_t word, bit packet_start);
     dsi_word_t want;
     logic [63:0] mask;
+    bit blanking_case;
     if (port_failed[p])
       return;
+    blanking_case = dsi_line_period > 0;
     if (position[p] >= expected[p].size()) begin
+      if (blanking_case && is_short(word) && (is_hsync(word) || is_vsync(word))) begin
+        tail_packets[p]++;
+        return;
+      end
       if (!garbage_after_last) begin
         fail($sformatf("dsi%0d word %0d beyond the expected list: data %016h keep %02h last %0d",
                        p, position[p], word.data, word.keep, word.last));
@@ -533,7 +678,31 @@ module apure_dsc_tb;
       seeking[p] = 1'b0;
     end
     want = expected[p][position[p]];
-    if (position[p] == frame_first[p][frame_index[p]] && !link_frame_current(frame_link[frame_index[p]])) begin
+
+    // Hsync Starts between a Vsync Start and the first line are not listed, so
+    // each is held until the next packet shows whether it was the line's own.
+    if (after_vsync[p] && is_hsync(word) && is_hsync(want) && word.data[31:0] == want.data[31:0]) begin
+      if (line_hsync_held[p] && vsync_at_once[p]) begin
+        fail($sformatf("dsi%0d blanking Hsync Start after a Vsync Start sent at once", p));
+        port_failed[p] = 1'b1;
+      end
+      if (line_hsync_held[p])
+        hsyncs_unlisted[p]++;
+      line_hsync_held[p] = 1'b1;
+      return;
+    end
+    if (after_vsync[p]) begin
+      after_vsync[p] = 1'b0;
+      if (line_hsync_held[p]) begin
+        line_hsync_held[p] = 1'b0;
+        position[p]++;
+        want = expected[p][position[p]];
+      end
+    end
+
+    // with blanking lines the Vsync Start may go before its frame, but not the first line
+    if (position[p] == frame_first[p][frame_index[p]] + (blanking_case ? 2 : 0) &&
+        !link_frame_current(frame_link[frame_index[p]])) begin
       fail($sformatf("dsi%0d starts expected frame %0d at link word %0d, outside link frame %0d (words %0d to %0d)",
                      p, frame_index[p], link_position, frame_link[frame_index[p]],
                      link_active_start[frame_link[frame_index[p]]], link_next_start(frame_link[frame_index[p]])));
@@ -549,6 +718,12 @@ module apure_dsc_tb;
       port_failed[p] = 1'b1;
       return;
     end
+    if (packet_start && !is_short(want))
+      port_phase[p] = PORT_LINES;
+    if (ends_frame(p, position[p]))
+      enter_blanking(p);
+    if (blanking_case && is_vsync(want))
+      after_vsync[p] = 1'b1;
     position[p]++;
     if (frame_index[p] + 1 < frame_link.size() && position[p] == frame_first[p][frame_index[p] + 1]) begin
       frame_index[p]++;
@@ -556,21 +731,28 @@ module apure_dsc_tb;
     end
   endfunction
 
-  function automatic void take_transfer(int p, dsi_word_t word);
+  function automatic void take_transfer(int p, dsi_word_t word, bit waited);
+    bit packet_start;
+    packet_start = packet_word[p] == 0;
     transfers[p]++;
     last_transfer = $realtime;
     if (packet_word[p] == 0) begin
+      if (dsi_line_period > 0 && !port_failed[p] && (is_hsync(word) || is_vsync(word)))
+        check_sync_slot(p, word, waited);
       if (is_short(word) && word.data[5:0] == TYPE_VSYNC) begin
         frames_seen[p]++;
         line_in_frame[p] = 0;
         frame_word[p] = 0;
       end
       if (is_short(word) && word.data[5:0] == TYPE_HSYNC) begin
-        line_start_time[p].push_back($realtime);
-        line_start_frame[p].push_back(frames_seen[p] - 1);
-        line_in_frame[p]++;
+        hsync_time[p] = $realtime;
         if (hold_after_first_line && p == 0 && frames_seen[p] == 1)
           hold_low[p] = 1'b1;
+      end
+      if (!is_short(word)) begin
+        line_start_time[p].push_back(hsync_time[p]);
+        line_start_frame[p].push_back(frames_seen[p] - 1);
+        line_in_frame[p]++;
       end
     end
     frame_word[p]++;
@@ -581,7 +763,7 @@ module apure_dsc_tb;
                window_after, frames_seen[p] - 1);
     end
     packet_word[p] = word.last ? 0 : packet_word[p] + 1;
-    compare_word(p, word);
+    compare_word(p, word, packet_start);
   endfunction
 
   function automatic bit next_ready(int p);
@@ -598,6 +780,7 @@ module apure_dsc_tb;
 
   // AXI-Stream rules and the quiet outputs of a core in reset
   task automatic watch_port(int p, logic valid, logic ready, dsi_word_t word, bit quiet);
+    bit waited;
     if (quiet)
       assert (!valid) else $error("dsi%0d valid while the core is in reset", p);
     if (axis_armed && pending[p]) begin
@@ -612,10 +795,11 @@ module apure_dsc_tb;
       assert (word.last || word.keep == 8'hFF)
         else $error("dsi%0d keep %02h on a word that is not last", p, word.keep);
     end
+    waited = axis_armed && pending[p];
     pending[p] = axis_armed && valid && !ready;
     previous[p] = word;
     if (axis_armed && valid && ready)
-      take_transfer(p, word);
+      take_transfer(p, word, waited);
   endtask
 
   // Ready changes in the middle of a cycle, so the value driven here is the
@@ -624,6 +808,7 @@ module apure_dsc_tb;
     bit quiet;
     forever begin
       @(negedge core_clk);
+      core_cycle++;
       dsi0_ready = next_ready(0);
       dsi1_ready = next_ready(1);
       if (!core_rst_n) begin
@@ -653,6 +838,8 @@ module apure_dsc_tb;
       #(LINK_DRIVE);
       lnk_sym = link_words[i];
       link_position = i;
+      if (i == 0)
+        link_start_time = $realtime;
     end
     @(posedge lnk_clk);
     #(LINK_DRIVE);
@@ -716,6 +903,39 @@ module apure_dsc_tb;
     data = reads[0];
   endtask
 
+  // Reads IRQ_STATUS in every cycle until each bit of the mask has been seen
+  // or the link reaches a word. A bit's time is that of the first read that
+  // shows it.
+  task automatic watch_irq_status(logic [31:0] mask, int until_word, output realtime seen[8]);
+    logic [31:0] found;
+    found = 0;
+    foreach (seen[b])
+      seen[b] = 0.0;
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    haddr = REG_IRQ_STATUS;
+    hsize = 3'b010;
+    forever begin
+      @(posedge hclk);
+      #(BUS_DRIVE);
+      @(negedge hclk);
+      for (int b = 0; b < 8; b++)
+        if (mask[b] && hrdata[b] === 1'b1 && !found[b]) begin
+          found[b] = 1'b1;
+          seen[b] = $realtime;
+        end
+      if ((found & mask) == mask || link_position >= until_word)
+        break;
+    end
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    hsel = 1'b0;
+    htrans = 2'b00;
+  endtask
+
   task automatic wait_bus_cycles(int count);
     repeat (count) @(posedge hclk);
   endtask
@@ -754,17 +974,21 @@ module apure_dsc_tb;
 
   // register programming before the stream
   logic [31:0] dsi_config;
+  logic [31:0] dsi_timing;
 
-  task automatic program_registers(logic [31:0] enable_mask);
+  task automatic program_registers(logic [31:0] enable_mask, logic [31:0] control);
     logic [31:0] reads[$];
     dsi_config = {26'd0, expected[1][0].data[7:6], 2'b00, expected[0][0].data[7:6]};
     if (expected[0].size() == 0 || expected[1].size() == 0)
       dsi_config = 32'h0;
+    dsi_timing = {8'd0, 8'(dsi_front_porch), 16'(dsi_line_period)};
     bus_access({write_op(REG_IRQ_ENABLE, enable_mask), write_op(REG_DSI_CFG, dsi_config), read_op(REG_DSI_CFG),
-                write_op(REG_CTRL, 32'h3), read_op(REG_CTRL), read_op(REG_IRQ_ENABLE)}, reads);
+                write_op(REG_DSI_TIMING, dsi_timing), read_op(REG_DSI_TIMING), write_op(REG_CTRL, control),
+                read_op(REG_CTRL), read_op(REG_IRQ_ENABLE)}, reads);
     check_value("DSI_CFG", reads[0], dsi_config, 32'h33);
-    check_value("CTRL", reads[1], 32'h3, 32'h3);
-    check_value("IRQ_ENABLE", reads[2], enable_mask, 32'hFF);
+    check_value("DSI_TIMING", reads[1], dsi_timing, 32'h00FF_FFFF);
+    check_value("CTRL", reads[2], control, 32'h3);
+    check_value("IRQ_ENABLE", reads[3], enable_mask, 32'hFF);
   endtask
 
   // final register checks of a case
@@ -886,29 +1110,34 @@ module apure_dsc_tb;
 
   task automatic core_reset_in(int f);
     logic [31:0] reads[$];
+    logic [31:0] events;
     int point;
     point = middle_of(f);
     wait (link_position >= point);
-    bus_access({read_op(REG_FRAME_COUNT)}, reads);
+    bus_access({read_op(REG_FRAME_COUNT), read_op(REG_IRQ_STATUS)}, reads);
     check_value("FRAME_COUNT before the core reset", reads[0], f);
+    events = reads[1];
     core_rst_n = 1'b0;
     #(RESET_HOLD);
     @(posedge hclk);
     #(BUS_DRIVE);
     core_rst_n = 1'b1;
     bus_access({read_op(REG_STATUS), read_op(REG_FRAME_COUNT), write_op(REG_SCRATCH, 32'hC0DE_0001),
-                read_op(REG_SCRATCH)}, reads, 1'b1);
+                read_op(REG_SCRATCH), read_op(REG_IRQ_STATUS)}, reads, 1'b1);
     check_value("STATUS core_up, frame_active and pps_valid right after the core reset", reads[0], 32'h0, 32'hD);
     check_value("FRAME_COUNT right after the core reset", reads[1], 32'h0);
     check_value("SCRATCH right after the core reset", reads[2], 32'hC0DE_0001);
+    check_value("IRQ_STATUS bits set before the core reset", reads[3], events, events);
     wait_status(32'h3, 32'h3, 5000.0, "core_up after the core reset");
   endtask
 
   task automatic link_reset_in(int f);
     logic [31:0] reads[$];
+    logic [31:0] events;
     int point;
     point = middle_of(f);
     wait (link_position >= point);
+    bus_read(REG_IRQ_STATUS, events);
     @(posedge lnk_clk);
     #(LINK_DRIVE + 1.3);
     lnk_rst_n = 1'b0;
@@ -919,9 +1148,68 @@ module apure_dsc_tb;
     bus_access({read_op(REG_STATUS), read_op(REG_IRQ_STATUS), write_op(REG_SCRATCH, 32'hC0DE_0002),
                 read_op(REG_SCRATCH)}, reads, 1'b1);
     check_value("STATUS link_up right after the link reset", reads[0], 32'h0, 32'h2);
-    check_value("IRQ_STATUS link events right after the link reset", reads[1], 32'h0, EVENTS_LINK);
+    check_value("IRQ_STATUS bits set before the link reset", reads[1], events, events);
     check_value("SCRATCH right after the link reset", reads[2], 32'hC0DE_0002);
     wait_status(32'h3, 32'h3, 5000.0, "link_up after the link reset");
+  endtask
+
+  // IRQ_STATUS keeps its bits through a link and a core reset, and only the
+  // bus reset clears it.
+  task automatic resets_keep_events();
+    logic [31:0] reads[$];
+    logic [31:0] events;
+    bus_access({write_op(REG_IRQ_ENABLE, EVENTS_ALL), read_op(REG_IRQ_STATUS)}, reads);
+    events = reads[0] & EVENTS_ALL;
+    $display("BENCH NOTE IRQ_STATUS %08h before the link, core and bus resets", events);
+    if (events == 0) begin
+      fail("no event left set to carry through the resets");
+      return;
+    end
+
+    @(posedge lnk_clk);
+    #(LINK_DRIVE);
+    lnk_rst_n = 1'b0;
+    #(RESET_HOLD);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    lnk_rst_n = 1'b1;
+    bus_access({read_op(REG_STATUS), read_op(REG_IRQ_STATUS)}, reads, 1'b1);
+    check_value("STATUS link_up right after the final link reset", reads[0], 32'h0, 32'h2);
+    check_value("IRQ_STATUS right after the final link reset", reads[1], events, EVENTS_ALL);
+    wait_status(32'h3, 32'h3, 5000.0, "link_up after the final link reset");
+    bus_access({read_op(REG_IRQ_STATUS)}, reads);
+    check_value("IRQ_STATUS once the link is up again", reads[0], events, EVENTS_ALL);
+    if (irq !== 1'b1)
+      fail("irq low after the final link reset");
+
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    core_rst_n = 1'b0;
+    #(RESET_HOLD);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    core_rst_n = 1'b1;
+    bus_access({read_op(REG_STATUS), read_op(REG_IRQ_STATUS)}, reads, 1'b1);
+    check_value("STATUS core_up right after the final core reset", reads[0], 32'h0, 32'h1);
+    check_value("IRQ_STATUS right after the final core reset", reads[1], events, EVENTS_ALL);
+    wait_status(32'h3, 32'h3, 5000.0, "core_up after the final core reset");
+    bus_access({read_op(REG_IRQ_STATUS)}, reads);
+    check_value("IRQ_STATUS once the core is up again", reads[0], events, EVENTS_ALL);
+    if (irq !== 1'b1)
+      fail("irq low after the final core reset");
+
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    hresetn = 1'b0;
+    #(RESET_HOLD);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    hresetn = 1'b1;
+    bus_access({read_op(REG_IRQ_STATUS)}, reads, 1'b1);
+    check_value("IRQ_STATUS right after the bus reset", reads[0], 32'h0, EVENTS_ALL);
+    wait_bus_cycles(4);
+    if (irq !== 1'b0)
+      fail("irq high after the bus reset");
   endtask
 
   // The bus reset is released on hclk and the first transfer's address phase
@@ -939,18 +1227,39 @@ module apure_dsc_tb;
     #(BUS_DRIVE);
     hresetn = 1'b1;
     bus_access({write_op(REG_CTRL, 32'h3), read_op(REG_CTRL), read_op(REG_DSI_CFG), write_op(REG_DSI_CFG, dsi_config),
-                read_op(REG_DSI_CFG), read_op(REG_SCRATCH), write_op(REG_IRQ_ENABLE, EVENTS_ALL)}, reads, 1'b1);
+                read_op(REG_DSI_CFG), read_op(REG_SCRATCH), write_op(REG_IRQ_ENABLE, EVENTS_ALL), read_op(REG_DSI_TIMING),
+                write_op(REG_DSI_TIMING, dsi_timing), read_op(REG_DSI_TIMING)}, reads, 1'b1);
     check_value("CTRL in the first cycle after the bus reset", reads[0], 32'h3, 32'h3);
     check_value("DSI_CFG reset value", reads[1], 32'h0, 32'h33);
     check_value("DSI_CFG after the bus reset", reads[2], dsi_config, 32'h33);
+    check_value("DSI_TIMING reset value", reads[4], 32'h0, 32'h00FF_FFFF);
+    check_value("DSI_TIMING after the bus reset", reads[5], dsi_timing, 32'h00FF_FFFF);
   endtask
 
   // port 0 held not ready from its first line until the frame has left the link
   task automatic overflow_in(int f);
     logic [31:0] reads[$];
+    realtime seen[8];
     int point;
     hold_after_first_line = 1'b1;
     point = link_active_end[f];
+
+    // a clear while the FIFO keeps overflowing must not stick
+    watch_irq_status(EVENT_FIFO_OVERFLOW, point, seen);
+    if (seen[0] == 0.0) begin
+      fail("no fifo_overflow while port 0 was held");
+    end else begin
+      bus_access({write_op(REG_IRQ_STATUS, EVENT_FIFO_OVERFLOW)}, reads);
+      wait_bus_cycles(EVENT_SETTLE_CYCLES);
+      bus_access({read_op(REG_IRQ_STATUS)}, reads);
+      $display("BENCH NOTE fifo_overflow first seen at %0.1f ns, cleared, IRQ_STATUS %08h at link word %0d",
+               seen[0], reads[0], link_position);
+      if (link_position >= point || hold_low[0] !== 1'b1)
+        fail("the overflow ended before IRQ_STATUS was read again after its clear");
+      check_value("IRQ_STATUS while the FIFO still overflows after a clear", reads[0], EVENT_FIFO_OVERFLOW,
+                  EVENT_FIFO_OVERFLOW);
+    end
+
     wait (link_position >= point);
     hold_low[0] = 1'b0;
     hold_after_first_line = 1'b0;
@@ -985,23 +1294,78 @@ module apure_dsc_tb;
     hold_low[1] = 1'b0;
   endtask
 
+  // Clears each timed bit a few cycles before its event is due in link frame
+  // f, so that the event follows the clear. The read right after the clear must
+  // show the bit clear and a read once the event is due must show it set.
+  task automatic timed_clears(int f, logic [31:0] timed, realtime due[8], int lead);
+    logic [31:0] reads[$];
+    realtime arrival;
+    realtime start;
+    int order[$];
+    for (int b = 0; b < 8; b++)
+      if (timed[b])
+        order.push_back(b);
+    order.sort() with (due[item]);
+    foreach (order[i]) begin
+      arrival = link_word_time(link_active_start[f]) + due[order[i]];
+      start = arrival - (lead + 3) * BUS_PERIOD;
+      if ($realtime > start) begin
+        fail($sformatf("too late for the clear of IRQ_STATUS bit %0d in link frame %0d", order[i], f));
+        continue;
+      end
+      #(start - $realtime);
+      bus_access({write_op(REG_IRQ_STATUS, 32'h1 << order[i]), read_op(REG_IRQ_STATUS)}, reads);
+      check_value($sformatf("IRQ_STATUS right after a clear %0d cycles before its event in link frame %0d", lead, f),
+                  reads[0], 32'h0, 32'h1 << order[i]);
+      #(arrival + EVENT_SETTLE_CYCLES * BUS_PERIOD - $realtime);
+      bus_access({read_op(REG_IRQ_STATUS)}, reads);
+      $display("BENCH NOTE link frame %0d: IRQ_STATUS %08h after bit %0d was cleared %0d cycles before its event", f,
+               reads[0], order[i], lead);
+      check_value($sformatf("IRQ_STATUS once the event after the clear in link frame %0d is due", f), reads[0],
+                  32'h1 << order[i], 32'h1 << order[i]);
+      if (irq !== 1'b1)
+        fail($sformatf("irq low after the event that followed a clear in link frame %0d", f));
+    end
+  endtask
+
   // Each link frame's own events, read once its blanking's PPS packets and its
-  // start have been judged, then a clear of the other bits and of its own.
-  // With +reset_after_clear=F the core is reset +reset_delay hclk cycles after
-  // frame F's clear, while that clear is still crossing. Later events of the
-  // same kind must still show.
+  // start have been judged, then a clear of the other bits and of its own. The
+  // first frame's timed events (pps_parity_error, pps_refused) are timed by
+  // reading IRQ_STATUS in every cycle. A later frame with the same events gets
+  // timed clears, for which the frame before leaves those bits set. With
+  // +reset_in_frame=F the core is reset in frame F while the frame's events are
+  // set, and IRQ_STATUS must keep them.
   task automatic frame_event_checks();
     logic [31:0] reads[$];
     logic [31:0] events;
+    logic [31:0] kept;
+    logic [31:0] timed;
+    realtime seen[8];
+    realtime due[8];
     int reset_frame;
-    int reset_delay;
+    int clear_lead;
     reset_frame = -1;
-    reset_delay = 1;
-    void'($value$plusargs("reset_after_clear=%d", reset_frame));
-    void'($value$plusargs("reset_delay=%d", reset_delay));
+    clear_lead = 8;
+    void'($value$plusargs("reset_in_frame=%d", reset_frame));
+    void'($value$plusargs("clear_lead=%d", clear_lead));
+    timed = 0;
     foreach (frame_events[f]) begin
-      wait (link_position >= link_active_start[f] + EVENT_CHECK_WORDS);
       events = frame_events[f];
+      if (f == 0 && (events & EVENTS_TIMED) != 0) begin
+        watch_irq_status(events & EVENTS_TIMED, link_active_start[f] + EVENT_CHECK_WORDS, seen);
+        for (int b = 0; b < 8; b++)
+          if (seen[b] > 0.0) begin
+            timed[b] = 1'b1;
+            due[b] = seen[b] - link_word_time(link_active_start[f]);
+            $display("BENCH NOTE IRQ_STATUS bit %0d first read as set %0.1f ns from the first active line", b, due[b]);
+          end
+        if (timed != (events & EVENTS_TIMED))
+          fail($sformatf("IRQ_STATUS showed %08h of the events %08h before link frame 0 was judged", timed, events));
+      end else if (f > 0 && timed != 0 && events == frame_events[0]) begin
+        timed_clears(f, timed, due, f == 1 ? clear_lead : clear_lead / 2);
+      end
+
+      wait (link_position >= link_active_start[f] + EVENT_CHECK_WORDS);
       bus_access({read_op(REG_IRQ_STATUS)}, reads);
       check_value($sformatf("IRQ_STATUS in link frame %0d", f), reads[0], events, EVENTS_ALL);
       wait_bus_cycles(4);
@@ -1010,13 +1374,8 @@ module apure_dsc_tb;
       if (events == 0)
         continue;
 
-      bus_access({write_op(REG_IRQ_STATUS, ~events & EVENTS_ALL), read_op(REG_IRQ_STATUS),
-                  write_op(REG_IRQ_STATUS, events), read_op(REG_IRQ_STATUS)}, reads);
-      check_value($sformatf("IRQ_STATUS in link frame %0d after a clear of the other bits", f), reads[0], events,
-                  EVENTS_ALL);
-      check_value($sformatf("IRQ_STATUS in link frame %0d after its clear", f), reads[1], 32'h0, EVENTS_ALL);
       if (f == reset_frame) begin
-        wait_bus_cycles(reset_delay);
+        @(posedge hclk);
         #(BUS_DRIVE);
         core_rst_n = 1'b0;
         #(RESET_HOLD);
@@ -1024,34 +1383,50 @@ module apure_dsc_tb;
         #(BUS_DRIVE);
         core_rst_n = 1'b1;
         first_counted = f + 1;
+        bus_access({read_op(REG_IRQ_STATUS)}, reads, 1'b1);
+        check_value($sformatf("IRQ_STATUS right after a core reset in link frame %0d", f), reads[0], events, EVENTS_ALL);
         wait_status(32'h3, 32'h3, 5000.0, "core_up after the core reset");
+        bus_access({read_op(REG_IRQ_STATUS)}, reads);
+        check_value($sformatf("IRQ_STATUS once the core is up again in link frame %0d", f), reads[0], events, EVENTS_ALL);
+        if (irq !== 1'b1)
+          fail($sformatf("irq low after the core reset in link frame %0d", f));
       end
-      wait_bus_cycles(40);
-      bus_access({read_op(REG_IRQ_STATUS)}, reads);
-      check_value($sformatf("IRQ_STATUS in link frame %0d once the clear has crossed", f), reads[0], 32'h0,
+
+      kept = 0;
+      if (f + 1 < frame_events.size() && frame_events[f + 1] == frame_events[0])
+        kept = events & timed;
+      bus_access({write_op(REG_IRQ_STATUS, ~events & EVENTS_ALL), read_op(REG_IRQ_STATUS),
+                  write_op(REG_IRQ_STATUS, events & ~kept), read_op(REG_IRQ_STATUS)}, reads);
+      check_value($sformatf("IRQ_STATUS in link frame %0d after a clear of the other bits", f), reads[0], events,
                   EVENTS_ALL);
-      if (irq !== 1'b0)
-        fail($sformatf("irq still high in link frame %0d after the clear", f));
+      check_value($sformatf("IRQ_STATUS in link frame %0d after its clear", f), reads[1], kept, EVENTS_ALL);
+      wait_bus_cycles(EVENT_SETTLE_CYCLES);
+      bus_access({read_op(REG_IRQ_STATUS)}, reads);
+      check_value($sformatf("IRQ_STATUS in link frame %0d some time after its clear", f), reads[0], kept, EVENTS_ALL);
+      if (irq !== (kept != 0))
+        fail($sformatf("irq %b in link frame %0d after the clear, with %08h left set", irq, f, kept));
     end
   endtask
 
   // register map
   task automatic register_map_test();
-    logic [11:0] writable[4];
-    logic [31:0] masks[4];
+    logic [11:0] writable[5];
+    logic [31:0] masks[5];
     logic [31:0] reads[$];
     logic [31:0] first;
     logic [31:0] second;
     logic [11:0] unmapped[5];
 
-    bus_access({read_op(REG_ID), read_op(REG_CTRL), read_op(REG_DSI_CFG), read_op(REG_IRQ_STATUS)}, reads);
+    bus_access({read_op(REG_ID), read_op(REG_CTRL), read_op(REG_DSI_CFG), read_op(REG_IRQ_STATUS),
+                read_op(REG_DSI_TIMING)}, reads);
     check_value("ID", reads[0], ID_VALUE);
     check_value("CTRL reset value", reads[1], 32'h0, 32'h3);
     check_value("DSI_CFG reset value", reads[2], 32'h0, 32'h33);
     check_value("IRQ_STATUS after reset", reads[3], 32'h0, EVENTS_ALL);
+    check_value("DSI_TIMING reset value", reads[4], 32'h0, 32'h00FF_FFFF);
 
-    writable = '{REG_CTRL, REG_DSI_CFG, REG_IRQ_ENABLE, REG_SCRATCH};
-    masks = '{32'h3, 32'h33, 32'hFF, 32'hFFFF_FFFF};
+    writable = '{REG_CTRL, REG_DSI_CFG, REG_IRQ_ENABLE, REG_SCRATCH, REG_DSI_TIMING};
+    masks = '{32'h3, 32'h33, 32'hFF, 32'hFFFF_FFFF, 32'h00FF_FFFF};
     for (int pass = 0; pass < 3; pass++) begin
       foreach (writable[r]) begin
         first = next_random();
@@ -1072,7 +1447,7 @@ module apure_dsc_tb;
     check_value("IRQ_ENABLE", reads[2], 32'h5A, 32'hFF);
 
     // read-only and unmapped addresses
-    unmapped = '{12'h01C, 12'h028, 12'h03C, 12'h400, 12'hFFC};
+    unmapped = '{12'h02C, 12'h028, 12'h03C, 12'h400, 12'hFFC};
     bus_access({write_op(REG_ID, 32'h0), read_op(REG_ID), write_op(REG_FRAME_COUNT, 32'h55), read_op(REG_FRAME_COUNT)}, reads);
     check_value("ID after a write", reads[0], ID_VALUE);
     check_value("FRAME_COUNT after a write", reads[1], 32'h0);
@@ -1137,12 +1512,115 @@ module apure_dsc_tb;
     check_value("IRQ_STATUS some time after clearing all", reads[0], 32'h0, EVENTS_ALL);
   endtask
 
+  // With +link_enable_late a joined case runs with link_enable clear until the
+  // first part's SR has gone by. The receiver must ignore that part, and the
+  // second part, which starts with SR, must decode exactly. Before a third
+  // part link_enable is cleared, and it is set again after that part's SR, so
+  // the third part must be ignored too.
+  bit link_enable_late = 1'b0;
+  bit gated_parts = 1'b0;
+  int part_first_word[$];
+
+  // a link word halfway from a part's first SR to its first PPS packet
+  function automatic int gate_point(int part);
+    int sr_word;
+    int end_word;
+    logic [8:0] symbol;
+    sr_word = -1;
+    end_word = part + 1 < part_first_word.size() ? part_first_word[part + 1] : link_words.size();
+    for (int i = part_first_word[part]; i < end_word; i++)
+      for (int s = 0; s < 4; s++) begin
+        symbol = link_words[i][9 * s +: 9];
+        if (symbol == SYMBOL_SR && sr_word < 0)
+          sr_word = i;
+        else if (symbol == SYMBOL_SS && sr_word >= 0)
+          return (sr_word + i) / 2;
+      end
+    fail($sformatf("part %0d has no SR followed by a PPS packet", part));
+    return end_word;
+  endfunction
+
+  function automatic int listed_long_packets(int p);
+    int count;
+    count = 0;
+    foreach (expected[p][i])
+      if (expected[p][i].last && !is_short(expected[p][i]))
+        count++;
+    return count;
+  endfunction
+
+  task automatic check_gate_registers(string when, int frames);
+    logic [31:0] reads[$];
+    bus_access({read_op(REG_FRAME_COUNT), read_op(REG_REFUSED_COUNT)}, reads);
+    wait_bus_cycles(20);
+    bus_access({read_op(REG_FRAME_COUNT), read_op(REG_REFUSED_COUNT), read_op(REG_IRQ_STATUS), read_op(REG_STATUS)},
+               reads);
+    $display("BENCH NOTE %s: FRAME_COUNT %0d REFUSED_COUNT %0d IRQ_STATUS %08h STATUS %08h, %0d and %0d long packets",
+             when, reads[0], reads[1], reads[2], reads[3], line_start_time[0].size(), line_start_time[1].size());
+    check_value({"FRAME_COUNT ", when}, reads[0], frames);
+    check_value({"REFUSED_COUNT ", when}, reads[1], 32'h0);
+    check_value({"IRQ_STATUS ", when}, reads[2], 32'h0, EVENTS_ALL);
+    check_value({"STATUS pps_valid ", when}, reads[3], frames > 0 ? 32'h8 : 32'h0, 32'h8);
+    for (int p = 0; p < 2; p++)
+      if (line_start_time[p].size() != (frames > 0 ? listed_long_packets(p) : 0))
+        fail($sformatf("dsi%0d sent %0d long packets %s, expected %0d", p, line_start_time[p].size(), when,
+                       frames > 0 ? listed_long_packets(p) : 0));
+  endtask
+
+  task automatic link_gate_checks();
+    logic [31:0] reads[$];
+    int point;
+
+    // set after the first part's SR
+    point = gate_point(0);
+    wait (link_position >= point);
+    bus_access({write_op(REG_CTRL, 32'h3), read_op(REG_CTRL)}, reads);
+    check_value("CTRL with link_enable set after the SR", reads[0], 32'h3, 32'h3);
+    $display("BENCH NOTE link_enable set at link word %0d, after the first part's SR", point);
+
+    wait (link_position >= part_first_word[1]);
+    check_gate_registers("before the second part", 0);
+    if (part_first_word.size() < 3)
+      return;
+
+    // cleared once the second part's frame has left both ports
+    while (link_position < part_first_word[2] &&
+           (position[0] < expected[0].size() || position[1] < expected[1].size()))
+      wait_bus_cycles(20);
+    if (link_position >= part_first_word[2])
+      fail("the second part's frame had not left the ports by the third part");
+    bus_access({write_op(REG_CTRL, 32'h1), read_op(REG_CTRL)}, reads);
+    check_value("CTRL with link_enable cleared", reads[0], 32'h1, 32'h3);
+
+    // set again after the third part's SR
+    point = gate_point(2);
+    wait (link_position >= point);
+    bus_access({write_op(REG_CTRL, 32'h3), read_op(REG_CTRL)}, reads);
+    check_value("CTRL with link_enable set again", reads[0], 32'h3, 32'h3);
+    $display("BENCH NOTE link_enable cleared and set again at link word %0d, after the third part's SR", point);
+
+    point = part_first_word.size() > 3 ? part_first_word[3] : link_words.size();
+    wait (link_position >= point);
+    check_gate_registers("after the third part", 1);
+  endtask
+
   // A run's case is one or more case folders joined with ':', whose streams
   // are played back to back with no reset between them.
   task automatic load_case(string item);
     string part;
     string folder;
     int start;
+    int parts;
+    int part_index;
+    int first_frame;
+    bit ignored;
+    parts = 1;
+    for (int i = 0; i < item.len(); i++)
+      if (item[i] == ":")
+        parts++;
+    gated_parts = link_enable_late && parts > 1;
+    part_index = 0;
+    part_first_word.delete();
     link_words.delete();
     expected[0].delete();
     expected[1].delete();
@@ -1154,17 +1632,30 @@ module apure_dsc_tb;
     allowed_events = 0;
     pps_lines = 0;
     window_cycles = 0;
+    dsi_line_period = 0;
+    dsi_front_porch = 0;
     start = 0;
     for (int i = 0; i <= item.len(); i++) begin
       if (i == item.len() || item[i] == ":") begin
         part = item.substr(start, i - 1);
         start = i + 1;
         folder = {case_root, "/", part, "/"};
+        ignored = gated_parts && (part_index == 0 || part_index == 2);
+        part_first_word.push_back(link_words.size());
         read_case_keys({folder, "case.txt"});
         read_link({folder, "lnk_sym.hex"});
-        read_expected(0, {folder, "dsi0.hex"});
-        read_expected(1, {folder, "dsi1.hex"});
+        if (!ignored) begin
+          read_expected(0, {folder, "dsi0.hex"});
+          read_expected(1, {folder, "dsi1.hex"});
+        end
+        first_frame = link_outcome.size();
         read_outcomes();
+        if (ignored)
+          for (int f = first_frame; f < link_outcome.size(); f++)
+            link_outcome[f] = DROPPED;
+        part_index++;
+        dsi_line_period = case_int("dsi_line_period", dsi_line_period);
+        dsi_front_porch = case_int("dsi_front_porch", dsi_front_porch);
         if (case_keys.exists("ready_low_after_dsi0_words") && window_cycles == 0) begin
           window_port = 0;
           window_after = case_int("ready_low_after_dsi0_words", 0);
@@ -1172,12 +1663,18 @@ module apure_dsc_tb;
         end
       end
     end
+    // +dsi_line_period=N gives a case with blanking lines another slot period,
+    // which moves the slots against the frames but not the listed packets
+    if (dsi_line_period > 0)
+      void'($value$plusargs("dsi_line_period=%d", dsi_line_period));
     find_link_frames();
     find_expected_frames();
     if (link_outcome.size() != link_active_start.size())
       fail($sformatf("case %s: %0d frames described, %0d found on the link", item, link_outcome.size(), link_active_start.size()));
     $display("BENCH NOTE case %s: %0d link words, %0d link frames, %0d and %0d expected words", item,
              link_words.size(), link_active_start.size(), expected[0].size(), expected[1].size());
+    if (dsi_line_period > 0)
+      $display("BENCH NOTE DSI line period %0d cycles, front porch %0d lines", dsi_line_period, dsi_front_porch);
   endtask
 
   // one case through the bench
@@ -1202,7 +1699,7 @@ module apure_dsc_tb;
     wait_status(32'h3, 32'h3, 5000.0, "core_up and link_up after reset");
     if (test_name == "regs")
       register_map_test();
-    program_registers(test_name == "regs" ? 32'h0 : EVENTS_ALL);
+    program_registers(test_name == "regs" ? 32'h0 : EVENTS_ALL, gated_parts ? 32'h1 : 32'h3);
     wait_bus_cycles(40);
 
     link_done = 1'b0;
@@ -1221,8 +1718,18 @@ module apure_dsc_tb;
       "events": frame_event_checks();
       default: ;
     endcase
+    if (gated_parts)
+      link_gate_checks();
     finish_stream();
     wait (link_done);
+    if (dsi_line_period > 0)
+      for (int p = 0; p < 2; p++) begin
+        $display("BENCH NOTE dsi%0d blanking: %0d sync packets on their slot, %0d at once, %0d early Vsync Starts, %s", p,
+                 slots_on_time[p], slots_at_once[p], vsyncs_early[p],
+                 $sformatf("%0d unlisted Hsync Starts, %0d after the last frame", hsyncs_unlisted[p], tail_packets[p]));
+        if (slots_on_time[p] == 0)
+          fail($sformatf("dsi%0d sent no blanking packet on a slot", p));
+      end
 
     // A frame cut by a reset may end as a mismatch or an abort, never as a refusal.
     case (test_name)
@@ -1236,6 +1743,8 @@ module apure_dsc_tb;
       report_throughput();
     if (test_name == "regs")
       event_test(want_events);
+    if (test_name == "link_reset")
+      resets_keep_events();
   endtask
 
   initial begin : main
@@ -1251,6 +1760,7 @@ module apure_dsc_tb;
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h9E37_79B9 ^ seed;
     ready_random = $test$plusargs("ready_random");
+    link_enable_late = $test$plusargs("link_enable_late");
     started = $realtime;
 
     start = 0;
