@@ -153,13 +153,14 @@ signoff:
 clean-layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/stamps/[2-6]_*.md5
 
-# Picture of the placement
-picture: doc/layout_placed.png
+# Picture of the routed block (PICTURE_STAGE names another stage)
+picture: doc/layout.png
 
 PICTURE_WIDTH = 800
+PICTURE_STAGE ?= 6_final
 
-doc/layout_placed.png: $(BUILD)/3_4_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/picture_large.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+doc/layout.png: $(BUILD)/$(PICTURE_STAGE).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/picture_large.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_STAGE=$(PICTURE_STAGE) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 	convert $(BUILD)/picture_large.png -filter Box -resize $(PICTURE_WIDTH)x $@
 

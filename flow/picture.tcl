@@ -1,9 +1,9 @@
-# Layout picture of the placed block, for the documents (openroad, offscreen)
+# Layout picture of a stage of the block, for the documents (openroad, offscreen)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(BUILD_DIR)/3_4_place.def
+read_def $::env(BUILD_DIR)/$::env(PICTURE_STAGE).def
 
 # Supply nets off, so that the cells show. A standard cell is under a pixel at the final width, and the
 # viewer leaves such cells out, so the picture is drawn four times as wide and scaled down afterwards.
