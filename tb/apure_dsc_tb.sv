@@ -103,6 +103,7 @@ module apure_dsc_tb;
   logic         hresp;
   logic [15:0]  scan_out;
   logic         irq;
+  logic         test_mode = 1'b0;
 
   apure_dsc dut (
     .core_clk   (core_clk),
@@ -133,7 +134,7 @@ module apure_dsc_tb;
     .hreadyout  (hreadyout),
     .hresp      (hresp),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (16'h0000),
     .scan_out   (scan_out),
     .irq        (irq)
@@ -500,7 +501,9 @@ module apure_dsc_tb;
   int hsyncs_unlisted[2];
   int tail_packets[2];
 
+  // +ready_random_port=P keeps the other port's ready high
   bit ready_random = 1'b0;
+  int ready_random_port = -1;
   int ready_percent = 85;
   int low_cycles[2];
   bit hold_low[2];
@@ -773,7 +776,7 @@ module apure_dsc_tb;
     end
     if (hold_low[p])
       return 1'b0;
-    if (ready_random)
+    if (ready_random && (ready_random_port < 0 || ready_random_port == p))
       return (next_random() % 100) < ready_percent;
     return 1'b1;
   endfunction
@@ -1210,6 +1213,55 @@ module apure_dsc_tb;
     wait_bus_cycles(4);
     if (irq !== 1'b0)
       fail("irq high after the bus reset");
+  endtask
+
+  // With test_mode high the reset pins bypass their synchronizers, so the
+  // link must follow lnk_rst_n alone. Scan shift stays off throughout.
+  task automatic test_mode_resets();
+    logic [31:0] status;
+
+    // enter with all three resets held
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    core_rst_n = 1'b0;
+    lnk_rst_n = 1'b0;
+    hresetn = 1'b0;
+    test_mode = 1'b1;
+    #(RESET_HOLD);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    core_rst_n = 1'b1;
+    lnk_rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait_status(32'h3, 32'h3, 5000.0, "core_up and link_up with test_mode high");
+
+    // link reset alone
+    @(posedge lnk_clk);
+    #(LINK_DRIVE);
+    lnk_rst_n = 1'b0;
+    #(RESET_HOLD);
+    bus_read(REG_STATUS, status);
+    check_value("STATUS link_up with test_mode high and lnk_rst_n low", status, 32'h0, 32'h2);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    lnk_rst_n = 1'b1;
+    wait_status(32'h3, 32'h3, 5000.0, "link_up after a link reset with test_mode high");
+
+    // leave with all three resets held together
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    core_rst_n = 1'b0;
+    lnk_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(RESET_HOLD);
+    test_mode = 1'b0;
+    #(RESET_HOLD);
+    @(posedge hclk);
+    #(BUS_DRIVE);
+    core_rst_n = 1'b1;
+    lnk_rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait_status(32'h3, 32'h3, 5000.0, "core_up and link_up after leaving test mode");
   endtask
 
   // The bus reset is released on hclk and the first transfer's address phase
@@ -1743,8 +1795,10 @@ module apure_dsc_tb;
       report_throughput();
     if (test_name == "regs")
       event_test(want_events);
-    if (test_name == "link_reset")
+    if (test_name == "link_reset") begin
       resets_keep_events();
+      test_mode_resets();
+    end
   endtask
 
   initial begin : main
@@ -1756,6 +1810,7 @@ module apure_dsc_tb;
     void'($value$plusargs("case=%s", case_list));
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("ready_pct=%d", ready_percent));
+    void'($value$plusargs("ready_random_port=%d", ready_random_port));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h9E37_79B9 ^ seed;
