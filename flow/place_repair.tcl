@@ -9,6 +9,14 @@ estimate_parasitics -placement
 # driver outside sees one known pin.
 buffer_ports -inputs
 
+# Later repairs removed the buffer of lnk_rst_n, so every port buffer is kept as it stands.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
+
 # Slew, capacitance, fanout and long wires, scan_en's buffer tree among them
 repair_design
 
