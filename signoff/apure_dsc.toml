@@ -2,10 +2,14 @@
 include = "signoff/apure_dsc.limits.toml"
 design = "design.json"
 
+# The build folder, which -D build=FOLDER moves for a layout built elsewhere
+[vars]
+build = "build/apure_dsc"
+
 [files]
-synth = "build/apure_dsc/synth/apure_dsc.v"
-def = "build/apure_dsc/6_final.def"
-gds = "build/apure_dsc/6_final.gds"
+synth = "$build/synth/apure_dsc.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
