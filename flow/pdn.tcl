@@ -68,12 +68,12 @@ foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet
 puts "removed $removed M7 shapes beside reserved tracks"
 
 # M8 straps
-# The generator can't join M8 straps to rails that run the same way, so they are drawn here. Each strap is
-# cut 50 nm clear of every M8 pad that the other net's stacks leave on their way down to the rails. Cutting
-# only around the other net's M9 strap centres left stacks beside the macro halos under the strap (170
-# VDD to VSS shorts) and 6 nm beside the others. Pads of the strap's own net that stick out of it are
-# joined to it at least one 40 nm step past its edge, and the M8 to M9 vias are single cuts on a 0.228 um
-# grid, off the stack's own column and clear of its cuts.
+# The generator can't join M8 straps to rails that run the same way, so they are drawn here. Each strap keeps
+# 50 nm clear of every M8 pad that the other net's stacks leave on their way down to the rails. Keeping clear
+# only of the other net's M9 strap centres left stacks beside the macro halos under the strap (170 VDD to VSS
+# shorts) and 6 nm beside the others. Pads of the strap's own net that stick out of it are joined to it at
+# least one 40 nm step past its edge, and the M8 to M9 vias are single cuts 0.228 um apart beside each M9
+# strap, off the stack's own column and clear of its cuts.
 set block [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
@@ -98,6 +98,9 @@ set half [ord::microns_to_dbu [expr {$strap_width / 2}]]
 set clearance [ord::microns_to_dbu 0.05]
 set step [ord::microns_to_dbu 0.04]
 set cut_step [ord::microns_to_dbu 0.228]
+set ribbon_min [ord::microns_to_dbu 0.08]
+set ribbon_max [ord::microns_to_dbu 0.44]
+set ribbon_gap [ord::microns_to_dbu 0.06]
 set x_low [ord::microns_to_dbu $core_llx]
 set x_high [ord::microns_to_dbu $core_urx]
 set y_first [ord::microns_to_dbu [expr {$core_lly + 2.0}]]
@@ -138,44 +141,56 @@ foreach {net other first} [list $vdd VSS 0 $vss VDD 1] {
         set low [expr {$yc - $half}]
         set high [expr {$yc + $half}]
 
-        # Pieces between the other net's pads
-        set gaps {}
+        # Ribbons between the other net's pads
+        # Each strap is a set of ribbons under 0.5 um tall, laid in the bands that the other net's pads leave
+        # free at 50 nm clearance, and each ribbon runs unbroken across the core. A strap cut at those pads
+        # carried no current along its row, and a strap with holes is wide metal, whose holes break its
+        # spacing rule.
+        set blocked {}
         foreach pad [row_shapes $pads $other $row] {
             lassign $pad pad_xl pad_yl pad_xh pad_yh
             if {$pad_yh + $clearance <= $low || $pad_yl - $clearance >= $high} continue
-            lappend gaps [list [expr {$pad_xl - $clearance}] [expr {$pad_xh + $clearance}]]
+            lappend blocked [list [expr {$pad_yl - $clearance}] [expr {$pad_yh + $clearance}]]
         }
-        set start $x_low
-        foreach gap [concat [lsort -integer -index 0 $gaps] [list [list $x_high $x_high]]] {
-            lassign $gap gap_low gap_high
-            # A piece with no strap of its own net above it would float.
-            set above [lmap x [dict get $m9_centres $own] { expr {$x > $start && $x < $gap_low ? $x : [continue]} }]
-            if {$gap_low > $start && [llength $above]} {
-                odb::dbSBox_create $swire $m8 $start $low $gap_low $high STRIPE
+        set ribbons {}
+        set bottom $low
+        foreach band [concat [lsort -integer -index 0 $blocked] [list [list $high $high]]] {
+            lassign $band band_low band_high
+            set top [expr {min($band_low, $high)}]
+            while {$top - $bottom >= $ribbon_min} {
+                set ribbon_top [expr {$top - $bottom > $ribbon_max ? $bottom + $ribbon_max : $top}]
+                lappend ribbons [list $bottom $ribbon_top]
+                set bottom [expr {$ribbon_top + $ribbon_gap}]
             }
-            set start [expr {max($start, $gap_high)}]
+            set bottom [expr {max($bottom, $band_high)}]
+        }
+        foreach ribbon $ribbons {
+            odb::dbSBox_create $swire $m8 $x_low [lindex $ribbon 0] $x_high [lindex $ribbon 1] STRIPE
         }
 
-        # Own pads that stick out
+        # Own pads that stick out of a ribbon
         foreach pad [row_shapes $pads $own $row] {
             lassign $pad pad_xl pad_yl pad_xh pad_yh
-            if {$pad_yh + $step <= $low || $pad_yl - $step >= $high} continue
-            if {$pad_yl < $low} {
-                odb::dbSBox_create $swire $m8 $pad_xl [expr {min($pad_yl, $low - $step)}] $pad_xh $low STRIPE
-            }
-            if {$pad_yh > $high} {
-                odb::dbSBox_create $swire $m8 $pad_xl $high $pad_xh [expr {max($pad_yh, $high + $step)}] STRIPE
+            foreach ribbon $ribbons {
+                lassign $ribbon ribbon_low ribbon_high
+                if {$pad_yh <= $ribbon_low - $step || $pad_yl >= $ribbon_high + $step} continue
+                if {$pad_yl < $ribbon_low} {
+                    odb::dbSBox_create $swire $m8 $pad_xl [expr {min($pad_yl, $ribbon_low - $step)}] $pad_xh $ribbon_low STRIPE
+                }
+                if {$pad_yh > $ribbon_high} {
+                    odb::dbSBox_create $swire $m8 $pad_xl $ribbon_high $pad_xh [expr {max($pad_yh, $ribbon_high + $step)}] STRIPE
+                }
             }
         }
 
-        # M8 to M9 cuts
+        # M8 to M9 cuts, one line on each ribbon
         set stack_cuts [row_shapes $cuts $own $row]
         foreach x [dict get $m9_centres $own] {
             for {set column -3} {$column <= 3} {incr column} {
                 if {$column == 0} continue
                 set cut_x [expr {$x + $column * $cut_step}]
-                for {set line -3} {$line <= 3} {incr line} {
-                    set cut_y [expr {$yc + $line * $cut_step}]
+                foreach ribbon $ribbons {
+                    set cut_y [expr {([lindex $ribbon 0] + [lindex $ribbon 1]) / 2}]
                     set clear 1
                     foreach cut $stack_cuts {
                         lassign $cut cut_xl cut_yl cut_xh cut_yh
