@@ -141,7 +141,7 @@ clocks: $(BUILD)/$(CLOCK_STAGE).odb
 	cat $(BUILD)/reports/$(CLOCK_STAGE).clocks.rpt
 
 ci-flow: place
-	python3 scripts/check_flow_logs.py $(LOGS)
+	python3 tools/check_flow_logs.py $(LOGS)
 
 check-floorplan: place
 	$(PNR) scripts/check_floorplan.tcl
