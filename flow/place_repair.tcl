@@ -7,9 +7,14 @@ estimate_parasitics -placement
 # Port buffers
 # Every input gets a buffer of its own at the pin, so that the logic behind it sees one known load and the
 # driver outside sees one known pin.
+# The reset bypass gates are dont_touch, which stops buffer_ports on the reset pins that feed them, so they are
+# released for this step alone.
+set bypass_gates [get_cells {*_reset_sync.u_*_gate *_reset_sync.u_test_inverter}]
+unset_dont_touch $bypass_gates
 buffer_ports -inputs
+set_dont_touch $bypass_gates
 
-# Later repairs removed the buffer of lnk_rst_n, so every port buffer is kept as it stands.
+# Port buffers are kept as they stand through the later repairs.
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
     foreach iterm [[$bterm getNet] getITerms] {
