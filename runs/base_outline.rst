@@ -15,7 +15,7 @@ The first run gave 24,037 um2 of routed standard cells (taps included, fill and 
 the 2 um margin). The x places of the macros stretch with the core's width, which at 376 um left 6 um between the
 two south rate buffers and 9.5 um between engine 3's line buffer and the second reorder buffer. The strip of rows
 between the first pair lay between two VDD straps, so 328 cell pins were cut off from VDD and the placed check
-stopped (PSM-0069). Both pairs now abut, facing apart.
+stopped. Both pairs now abut, facing apart.
 
 =======================  ==============  ==============
 Figure                   400 x 250 um    376 x 235 um

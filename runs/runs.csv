@@ -24,3 +24,8 @@ full_pass,2026-12-20,RTL d620d20,400x250,GDS,160064,41.8,2030.9,1595.5,0.0,-1.6,
 signoff_timing,2026-12-20,RTL d620d20,400x250,sign-off timing,160064,57.6,,,,-6.4,,,,,,signoff_timing.rst
 scenes_400x250,2026-12-20,RTL d620d20,400x250,GDS,160627,18.5,2095.5,1600.3,0.0,4.6,0,0,24037.2,44.16,4.14,base_outline.rst
 base_376x235,2026-12-20,RTL d620d20,376x235,GDS,161956,39.3,2023.0,1598.1,0.0,9.2,0,0,24116.2,50.09,6.99,base_outline.rst
+final_pass,2026-12-20,RTL f645e2e (commit 0fa8422),376x235,whole sign-off (killed for memory after 3 h 15 min; drc unfinished),161223,17.2,2131.1,1633.6,0.0,8.1,0,0 (router),24116.2,50.09,5.96,final_pass.rst
+port_buffers_kept,2026-12-20,RTL f645e2e (commit fee51af),376x235,GDS,160420,14.7,2031.6,1595.0,0.0,7.8,0,0,24075.9,50.05,4.39,final_pass.rst
+m8_holes,2026-12-20,RTL f645e2e (grid variant not kept),376x235,detailed route,160420,14.7,2031.5,1595.0,0.0,7.8,0,972,24075.9,50.05,4.39,ir_drop.rst
+m8_ribbons,2026-12-20,RTL f645e2e (commit af0e475),376x235,GDS and sign-off ir and lvs,160417,16.1,2032.3,1593.3,0.0,7.2,0,0,24077.1,50.05,4.49,ir_drop.rst
+reset_port_buffers,2026-12-20,RTL f645e2e (port buffers on the reset pins),376x235,GDS,159326,15.6,2126.2,1655.7,0.0,6.9,0,0,23996.7,49.96,6.09,final_pass.rst
