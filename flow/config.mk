@@ -50,7 +50,7 @@ export RESERVED_TRACK_LAYER = M7
 export RESERVED_TRACK_STEP = 3
 
 # Power grid
-export STRAP_WIDTH = 1.6
+export STRAP_WIDTH = 3.2
 export STRAP_PITCH = 9.984
 
 # Scan

@@ -16,7 +16,8 @@ set strap_pitch $::env(STRAP_PITCH)
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_xs [[[ord::get_db_block] findTrackGrid $m7] getGridX]
 lassign [core_box] core_llx core_lly core_urx core_ury
-set first_centre [expr {$core_llx + 2.0 + $strap_width / 2}]
+# The centres do not move with the straps' width, so a wider strap keeps the stacks where they were.
+set first_centre [expr {$core_llx + 2.8}]
 set index [expr {3 * int(ceil(($first_centre - [ord::dbu_to_microns [lindex $m7_xs 0]]) / 0.192)) + 1}]
 set m9_offset [expr {[ord::dbu_to_microns [lindex $m7_xs $index]] + 0.032 - $core_llx}]
 
@@ -98,6 +99,8 @@ set half [ord::microns_to_dbu [expr {$strap_width / 2}]]
 set clearance [ord::microns_to_dbu 0.05]
 set step [ord::microns_to_dbu 0.04]
 set cut_step [ord::microns_to_dbu 0.228]
+# Cut columns on each side of the stack's own column, as many as fit 0.1 um inside the M9 strap
+set cut_columns [expr {int(($strap_width / 2 - 0.1) / 0.228)}]
 set ribbon_min [ord::microns_to_dbu 0.08]
 set ribbon_max [ord::microns_to_dbu 0.44]
 set ribbon_gap [ord::microns_to_dbu 0.06]
@@ -186,7 +189,7 @@ foreach {net other first} [list $vdd VSS 0 $vss VDD 1] {
         # M8 to M9 cuts, one line on each ribbon
         set stack_cuts [row_shapes $cuts $own $row]
         foreach x [dict get $m9_centres $own] {
-            for {set column -3} {$column <= 3} {incr column} {
+            for {set column -$cut_columns} {$column <= $cut_columns} {incr column} {
                 if {$column == 0} continue
                 set cut_x [expr {$x + $column * $cut_step}]
                 foreach ribbon $ribbons {
