@@ -16,7 +16,7 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: synth synth-engine floorplan place cts groute route fill gds clocks ci-flow check-floorplan clean-layout picture signoff \
+.PHONY: synth synth-engine floorplan place cts groute route fill gds views clocks ci-flow check-floorplan clean-layout picture signoff \
 	FORCE
 .DELETE_ON_ERROR:
 
@@ -132,6 +132,20 @@ $(eval $(call stamp_rule,6_final_gds,$(BUILD)/6_final.def flow/stream_gds.py,TEC
 $(BUILD)/6_final.gds: $(call stamp,6_final_gds)
 	klayout -zz -rd def=$(BUILD)/6_final.def -rd gds=$@ -r flow/stream_gds.py > $(LOGS)/6_final_gds.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_final_gds.log; exit 1)
+
+# Hand-off views: the GDS, the abstract LEF, the netlist, both modes' SDC, and a Liberty timing model and SPEF at
+# SS and at FF, each corner in a session of its own
+views: $(BUILD)/views/apure_dsc_slow.lib $(BUILD)/views/apure_dsc_fast.lib $(BUILD)/6_final.gds
+	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(BUILD)/views/
+	cp $(BUILD)/6_final.gds $(BUILD)/views/apure_dsc.gds
+	ls -l $(BUILD)/views
+
+$(eval $(call stamp_rule,views,$(BUILD)/6_final.odb $(SDC_FILE) flow/common.tcl flow/corners.tcl flow/views.tcl,\
+	$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER))
+$(BUILD)/views/apure_dsc_slow.lib: export VIEW_CORNER = slow
+$(BUILD)/views/apure_dsc_fast.lib: export VIEW_CORNER = fast
+$(BUILD)/views/apure_dsc_%.lib: $(call stamp,views)
+	$(call pnr_run,flow/views.tcl,$(LOGS)/views_$*.log)
 
 # Latency, skew and port-register arrivals of a stage behind the tree (CLOCK_STAGE, default 4_cts)
 CLOCK_STAGE ?= 4_cts
