@@ -1,0 +1,15 @@
+name,figure,value
+apure_dsc,bench_gpix_per_s,3.2
+apure_dsc,cell_area_um2,23696.3
+apure_dsc,core_area_um2,88322.9
+apure_dsc,die_area_um2,90782.5
+apure_dsc,excepted_endpoints,3324
+apure_dsc,exceptions,10
+apure_dsc,hold_slack_ns,0.005582
+apure_dsc,max_delays_ns,1.25
+apure_dsc,period_ns,1.25
+apure_dsc,power_mw,75.2433
+apure_dsc,setup_slack_ns,0.02853
+apure_dsc,synth_cells,132635
+apure_dsc,timed_endpoints,129248
+apure_dsc,wire_length_um,967773
