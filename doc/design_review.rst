@@ -67,9 +67,10 @@ run does not pass yet is marked *open* there, with the run's state in the README
        50 um feed pitch the rails lose 13 mV and a single-cut stack 6 mV more, 19 mV against 18.9 mV.
      - serious
      - Every M9 strap drops a stack onto each rail of its net that it crosses, with the stacks' M7 pads off the
-       reserved tracks. M8 and M9 straps at 10 um or less for each net, about 2 um wide.
-     - sign-off ``ir`` at the slow corner with the bump model as sources; the floorplan check for stacks on
-       reserved M7 tracks
+       reserved tracks. M8 and M9 straps at 10 um or less for each net, about 2 um wide; built at 3.2 um wide
+       and 9.984 um for each net, since 1.6 um left VSS at 3.43%.
+     - sign-off ``ir`` at the slow corner with the bump model as sources (``runs/whole_signoff.rst``); the
+       floorplan check for stacks on reserved M7 tracks
    * - R7
      - Two overflow events within one ``hclk`` period flip a toggle twice, so ``hclk`` sees none and ``irq`` stays
        low during data loss.

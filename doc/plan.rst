@@ -377,7 +377,9 @@ The simulated power has 3.0 mW added for each 256x256, 1.5 mW for each 256x64 an
 (23 mW in all). M8 and M9 are thin in this kit (about 0.4 ohm per square), so the pitch matters more than the
 layer. With about 40 mW of cell power, M9 straps at 50 um would lose 13 mV in the rails alone. We plan M9 and M8
 straps at 10 um or less for each net, about 2 um wide, and split the budget as about 2 mV in rails and stacks,
-6 mV in the mesh and the rest around the macros. At the chip level the top's own drop adds to ours, so the 3% is
+6 mV in the mesh and the rest around the macros. The straps as built are 3.2 um wide at 9.984 um for each net:
+at 1.6 um the whole sign-off run put VSS at 3.43%, with the worst point on a FIFO register file, whose 44 supply
+bars each hang on one single-cut stack (``runs/whole_signoff.rst``). At the chip level the top's own drop adds to ours, so the 3% is
 our share of the chip's budget, not a margin we may hand on.
 
 Timing budgets

@@ -29,3 +29,6 @@ port_buffers_kept,2026-12-20,RTL f645e2e (commit fee51af),376x235,GDS,160420,14.
 m8_holes,2026-12-20,RTL f645e2e (grid variant not kept),376x235,detailed route,160420,14.7,2031.5,1595.0,0.0,7.8,0,972,24075.9,50.05,4.39,ir_drop.rst
 m8_ribbons,2026-12-20,RTL f645e2e (commit af0e475),376x235,GDS and sign-off ir and lvs,160417,16.1,2032.3,1593.3,0.0,7.2,0,0,24077.1,50.05,4.49,ir_drop.rst
 reset_port_buffers,2026-12-20,RTL f645e2e (port buffers on the reset pins),376x235,GDS,159326,15.6,2126.2,1655.7,0.0,6.9,0,0,23996.7,49.96,6.09,final_pass.rst
+whole_signoff_1,2026-12-20,RTL f645e2e (commit a8c4869),376x235,whole sign-off (SIGNOFF FAIL: a stale pending row and no record; VSS drop 3.43% open),159326,15.6,2126.2,1655.7,0.0,6.9,0,0,23996.7,49.96,6.09,whole_signoff.rst
+wide_straps,2026-12-20,RTL f645e2e (commit d425587),376x235,whole sign-off (SIGNOFF PASS),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,whole_signoff.rst
+short_trial,2026-12-20,RTL f645e2e (flow of 9a319dd; CORE_HEIGHT 209.52; 6 threads; pins not kept),376x209.5,GDS,162559,28.6,2058.8,1653.9,0.0,7.6,0,0,24239.2,56.32,4.81,short_outline_trial.rst
