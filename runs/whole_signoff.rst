@@ -108,6 +108,13 @@ rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs
 clocks, electrical, sdc, constrained, exceptions and goals. ``runs/signoff.csv`` holds the figures that it
 recorded, against which later runs are compared.
 
+A clean clone of commit ``3a4dc97`` (whose flow equals ``d425587``'s) rebuilt the layout with ``make gds`` in
+8 min 39 s: its ``6_final.def`` and ``6_final.v`` are byte for byte those of the layout signed off here. On the
+same layout ``make check-floorplan`` passed 10 of 10 (longest chain 2,349 of 2,500), ``make scan-check`` shifted
+all 16 chains (2,605 shift cycles), ``make equivalence`` found the final netlist equivalent to the RTL with
+``scan_en`` at 0, and ``make clocks CLOCK_STAGE=6_final`` gave core_clk 83.7 ps of skew over 28,181 sinks at SS,
+with the port registers within 25.3 ps of the mean.
+
 ===========================  ===================================================================
 Figure                       Value
 ===========================  ===================================================================
