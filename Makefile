@@ -2,8 +2,14 @@
 
 include flow/config.mk
 
+ifeq ($(REVISION),short)
+BUILD ?= build/$(DESIGN_NAME)_short
+else
 BUILD ?= build/$(DESIGN_NAME)
+endif
 LOGS := $(BUILD)/logs
+SYNTH_DIR ?= $(BUILD)/synth
+export SYNTH_NETLIST = $(SYNTH_DIR)/apure_dsc.v
 
 # RTL from design.json. STANDIN names another source list, for trying the flow before the RTL elaborates.
 ifdef STANDIN
@@ -50,15 +56,24 @@ $(BUILD)/synth_engine/slice_engine.v: $(call stamp,synth_engine)
 # Floorplan, macros, taps, power grid and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(eval $(call stamp_rule,2_floorplan,$(BUILD)/synth/apure_dsc.v $(SDC_FILE) flow/common.tcl flow/floorplan.tcl \
-	flow/macros.tcl flow/pdn.tcl flow/reserved_tracks.tcl flow/pins.tcl flow/scan_replace.tcl,$(LAYOUT_SETTINGS) \
+$(eval $(call stamp_rule,2_floorplan,$(SYNTH_NETLIST) $(PIN_SOURCE) $(SDC_FILE) flow/common.tcl flow/floorplan.tcl \
+	flow/macros.tcl flow/pdn.tcl flow/reserved_tracks.tcl flow/pins.tcl flow/pins_kept.tcl flow/scan_replace.tcl,$(LAYOUT_SETTINGS) \
 	CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO PIN_Y_LIMIT TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	RESERVED_TRACK_LAYER RESERVED_TRACK_STEP STRAP_WIDTH STRAP_PITCH))
 $(BUILD)/2_floorplan.odb: $(call stamp,2_floorplan)
 	$(call pnr_run,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
 
+# The shortened revision needs the base's netlist, pins and scan order first
+ifeq ($(REVISION),short)
+.PHONY: base-layout
+base-layout:
+	$(MAKE) fill REVISION=base BUILD=$(BASE_BUILD)
+
+$(call stamp,2_floorplan) $(call stamp,3_1_scan): base-layout
+endif
+
 # First placement and scan stitching
-$(eval $(call stamp_rule,3_1_scan,$(BUILD)/2_floorplan.odb $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl,\
+$(eval $(call stamp_rule,3_1_scan,$(BUILD)/2_floorplan.odb $(SCAN_ORDER) $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl,\
 	$(LAYOUT_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH))
 $(BUILD)/3_1_scan.odb: $(call stamp,3_1_scan)
 	$(call pnr_run,flow/scan_stitch.tcl,$(LOGS)/3_1_scan.log)
@@ -160,7 +175,18 @@ ci-flow: place
 check-floorplan: place
 	$(PNR) scripts/check_floorplan.tcl
 
-# Rebuild to GDS, then the project's own checks and the whole sign-off run
+# Pin order of a revision's routed layout, written into the documents
+PIN_ORDER = doc/pins/$(notdir $(BUILD)).csv
+.PHONY: pin-order pin-check
+pin-order: $(BUILD)/6_final.def
+	mkdir -p $(dir $(PIN_ORDER))
+	python3 scripts/pin_order.py $(BUILD)/6_final.def > $(PIN_ORDER)
+
+# The west, east and south pins of the shortened revision against the base's, and the north pins' order
+pin-check: $(BUILD)/6_final.def
+	python3 scripts/compare_pins.py $(BASE_BUILD)/6_final.def $(BUILD)/6_final.def
+
+# Rebuild both revisions to GDS, then the project's own checks and the whole sign-off run of each
 signoff:
 	scripts/signoff.sh
 

@@ -36,18 +36,39 @@ export SHIFT_SDC_FILE = constraints/apure_dsc.shift.sdc
 # Floorplan
 # The outline is fixed from the first full pass: 24,037 um2 of routed cells (taps included, fill and decap
 # left out) and 20,129 um2 of macros take a core of 88,330 um2 at 50%, which is 376 x 235 um at 1.6:1.
-# The shortened revision gives CORE_HEIGHT alone.
 export CORE_WIDTH = 376
 export CORE_HEIGHT = 235
 export CORE_MARGIN = 2
 export MACRO_HALO = 2
 export PIN_Y_LIMIT = 160
 export UTILIZATION_MAX = 50
+export ASPECT_RANGE = 1.5 1.75
 export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export RESERVED_TRACK_LAYER = M7
 export RESERVED_TRACK_STEP = 3
+
+# Shortened revision
+# REVISION=short builds the outline that tapes out. The north neighbor takes a strip that raises utilization to
+# 56%: the routed base holds 23,990.3 um2 of cells and 20,128.8 um2 of macros, so the core needs 78,784 um2,
+# which at the base's width of 376 um is 776 rows (209.52 um). The revision starts from the base's netlist and
+# scan order, and reads its pins from the base's DEF, so the west, east and south pins keep their exact places.
+REVISION ?= base
+BASE_BUILD = build/$(DESIGN_NAME)
+ifeq ($(REVISION),short)
+export CORE_HEIGHT = 209.52
+export UTILIZATION_MAX = 56
+export ASPECT_RANGE = 1.78 1.81
+export PIN_SOURCE = $(BASE_BUILD)/6_final.def
+export SCAN_ORDER = $(BASE_BUILD)/scan_chains.txt
+SYNTH_DIR = $(BASE_BUILD)/synth
+else ifeq ($(REVISION),base)
+export PIN_SOURCE =
+export SCAN_ORDER =
+else
+$(error REVISION is base or short, not $(REVISION))
+endif
 
 # Power grid
 export STRAP_WIDTH = 3.2

@@ -2,7 +2,7 @@
 source flow/common.tcl
 
 read_libraries
-read_verilog $build/synth/apure_dsc.v
+read_verilog $::env(SYNTH_NETLIST)
 link_design apure_dsc
 read_constraints
 

@@ -1,4 +1,10 @@
 # Pins
+# A revision that keeps an earlier layout's pins reads them from its DEF instead.
+if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
+    source flow/pins_kept.tcl
+    return
+}
+
 # West and east pins stay below PIN_Y_LIMIT, and the east ones below the north-east reorder buffer, so that
 # they keep their places in the shortened outline. DSI port 0 sits above port 1.
 set die [[ord::get_db_block] getDieArea]

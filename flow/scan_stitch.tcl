@@ -40,8 +40,10 @@ foreach inst [$block getInsts] {
         dict set flops [regsub {\$.*$} [$inst getName] {}] $inst
     }
 }
+set flop_clock {}
 dict for {name inst} $flops {
     set clock [clock_source [[$inst findITerm CLK] getNet]]
+    dict set flop_clock $inst $clock
     if {![dict exists $chain_counts $clock]} { error "$name is clocked from '$clock', which has no chains" }
     # A first stage must be followed in its chain by its own second stage and by nothing else, or the
     # crossing check sees it feeding a second register.
@@ -59,10 +61,36 @@ dict for {name inst} $flops {
     dict lappend units $clock [list $x $y $members]
 }
 
+# Chain orders kept from an earlier layout's chain report, when SCAN_ORDER names one. Every flop of a kept chain
+# must be a scan flop of the chain's clock, and the kept chains must hold each scan flop exactly once.
+set kept_orders {}
+set kept_seen {}
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+    set lines [split [read [open $::env(SCAN_ORDER)]] "\n"]
+    foreach {heading names} $lines {
+        if {![regexp {^chain +(\d+) } $heading -> index]} continue
+        dict set kept_orders [scan $index %d] [string trim $names]
+    }
+}
+proc kept_order {chain clock} {
+    set insts {}
+    foreach name [dict get $::kept_orders $chain] {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL" || ![dict exists $::flop_clock $inst] || [dict get $::flop_clock $inst] ne $clock} {
+            error "$name of kept chain $chain is no $clock scan flop of this netlist"
+        }
+        if {[dict exists $::kept_seen $inst]} { error "$name is in more than one kept chain" }
+        dict set ::kept_seen $inst $chain
+        lappend insts $inst
+    }
+    return $insts
+}
+
 # Chains by location: stripes across x with equal flop counts, each walked in 10 um bands that turn at the ends
 set band [ord::microns_to_dbu 10]
 set report [open $build/scan_chains.txt w]
 set chain 0
+set stitched 0
 dict for {clock count} $chain_counts {
     set sorted [lsort -integer -index 0 [dict get $units $clock]]
     set total 0
@@ -85,6 +113,10 @@ dict for {clock count} $chain_counts {
         foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
             lappend order {*}[lindex $item 2 2]
         }
+        if {[dict size $kept_orders]} {
+            set order [kept_order $chain $clock]
+        }
+        incr stitched [llength $order]
         if {[llength $order] > $::env(SCAN_MAX_LENGTH)} {
             puts "WARNING: chain $chain has [llength $order] flops, over $::env(SCAN_MAX_LENGTH)"
         }
@@ -117,6 +149,7 @@ dict for {clock count} $chain_counts {
     }
 }
 close $report
+if {$stitched != [dict size $flops]} { error "the chains hold $stitched of [dict size $flops] scan flops" }
 
 # Tie cells left without loads
 foreach inst [$block getInsts] {

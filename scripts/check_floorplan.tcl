@@ -57,7 +57,9 @@ set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {$utilization <= $::env(UTILIZATION_MAX)}] \
     [format "%.1f%% of the core, at most %s%%" $utilization $::env(UTILIZATION_MAX)]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-verdict aspect_ratio [expr {$aspect >= 1.5 && $aspect <= 1.75}] [format "%.2f, east-west long side" $aspect]
+lassign $::env(ASPECT_RANGE) aspect_min aspect_max
+verdict aspect_ratio [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
+    [format "%.2f, east-west long side, between %s and %s" $aspect $aspect_min $aspect_max]
 
 # SLVT share
 set share [expr {100.0 * $slvt / max($cells, 1)}]
