@@ -41,7 +41,7 @@ equivalence: $(EQ_NETLIST)
 	$(SYNTH) ref --top apure_dsc $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	python3 tools/eq_netlist.py $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
-	cp -r $(realpath $(BUILD))/synth/stages $(EQ_DIR)/in/stages
+	cp -r $(realpath $(SYNTH_DIR))/stages $(EQ_DIR)/in/stages
 	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
 	echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIBS)))]" >> $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
