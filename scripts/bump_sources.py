@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] source points of the bump model for signoff/apure_dsc.toml from a layout DEF.
+"""Print the [power] source points of the bump model for a sign-off configuration from a layout DEF.
 
 The top feeds each rail from its own bumps on a 50 um grid, VSS offset from VDD by 25 um in x and y. Each bump
 becomes one source point on the M9 strap of its net nearest to the bump centre, at the bump's y.
