@@ -1,12 +1,13 @@
 #!/bin/bash
-# Full sign-off from the committed sources: the layout to GDS, then the project's own checks and the sign-off
-# command on the routed block. Each step runs even if an earlier one failed, unless it needs the layout.
-# SIGNOFF_JOBS sets the jobs of the sign-off command. With the default of 8, a whole run of the flat block took
-# under two hours, and its largest process held 24.6 GB; run no other whole run beside it on a 48 GB machine.
+# Full sign-off of both revisions from the committed sources: each layout to GDS, the project's own checks, and
+# the sign-off command on each routed block. Each step runs even if an earlier one failed, unless it needs a
+# layout that failed.
+# SIGNOFF_JOBS sets the jobs of the sign-off command, and SIGNOFF_ARGS adds options such as --release. With 8
+# jobs a whole run of one revision took under two hours and its largest process held up to 30 GB, so the two
+# runs go one after the other, with nothing else on a 48 GB machine.
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/apure_dsc
 passed=0
 failed=0
 declare -A result
@@ -26,14 +27,29 @@ step() {
     fi
 }
 
+# Own checks on one revision's routed layout
+own_checks() {
+    local revision=$1 build=$2
+    step floorplan_$revision make check-floorplan REVISION=$revision
+    step clocks_$revision make clocks REVISION=$revision CLOCK_STAGE=6_final
+    step scan_$revision make scan-check REVISION=$revision SCAN_NETLIST=$build/6_final.v SCAN_CHECK_DIR=$build/scan_final
+    step equivalence_$revision make equivalence REVISION=$revision EQ_NETLIST=$build/6_final.v
+    step pin_order_$revision make pin-order REVISION=$revision
+}
+
 step reset make reset-check
-step layout make gds
-if [ "${result[layout]}" = pass ]; then
-    step floorplan make check-floorplan
-    step clocks make clocks CLOCK_STAGE=6_final
-    step scan make scan-check SCAN_NETLIST=$build/6_final.v SCAN_CHECK_DIR=$build/scan_final
-    step equivalence make equivalence EQ_NETLIST=$build/6_final.v
-    step signoff signoff run signoff/apure_dsc.toml -j "${SIGNOFF_JOBS:-8}"
+step layout_base make gds REVISION=base
+step layout_short make gds REVISION=short
+if [ "${result[layout_base]}" = pass ]; then
+    own_checks base build/apure_dsc
+fi
+if [ "${result[layout_short]}" = pass ]; then
+    own_checks short build/apure_dsc_short
+    step pins_short make pin-check REVISION=short
+    step signoff_short signoff run signoff/apure_dsc_short.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
+fi
+if [ "${result[layout_base]}" = pass ]; then
+    step signoff_base signoff run signoff/apure_dsc.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
 fi
 
 echo "sign-off steps: $SECONDS s"
