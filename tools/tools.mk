@@ -6,6 +6,14 @@ EQCHECK = eqcheck
 
 TOOL_VERSIONS = $(shell gatesyn --version) / $(shell laypnr -version) / $(shell eqcheck --version 2>&1 | head -1)
 
+# Setup repair may rebuild cones of logic. The shortened revision keeps the base's logic as scan stitching left
+# it, so its repairs only size, buffer, clone gates and swap like pins.
+ifeq ($(REVISION),short)
+export REPAIR_TIMING_ARGS = -skip_remap
+else
+export REPAIR_TIMING_ARGS =
+endif
+
 # synth_run OUT_DIR, SOURCES
 define synth_run
 	mkdir -p $(1)
