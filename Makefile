@@ -86,7 +86,7 @@ $(BUILD)/3_2_global.odb: $(call stamp,3_2_global)
 
 # Electrical and setup repair
 $(eval $(call stamp_rule,3_3_repair,$(BUILD)/3_2_global.odb $(SDC_FILE) flow/common.tcl flow/place_repair.tcl,\
-	$(LAYOUT_SETTINGS) DONT_USE_CELLS SETUP_SLACK_MARGIN))
+	$(LAYOUT_SETTINGS) DONT_USE_CELLS SETUP_SLACK_MARGIN REPAIR_TIMING_ARGS))
 $(BUILD)/3_3_repair.odb: $(call stamp,3_3_repair)
 	$(call pnr_run,flow/place_repair.tcl,$(LOGS)/3_3_repair.log)
 
@@ -104,7 +104,8 @@ $(BUILD)/3_4_place.v $(BUILD)/3_4_place.def: $(BUILD)/3_4_place.odb
 cts: $(BUILD)/4_cts.odb
 
 $(eval $(call stamp_rule,4_cts,$(BUILD)/3_4_place.odb $(SDC_FILE) flow/common.tcl flow/corners.tcl flow/cts.tcl,\
-	$(LAYOUT_SETTINGS) FAST_LIB_FILES DONT_USE_CELLS CLOCK_WIRE_LAYER CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
+	$(LAYOUT_SETTINGS) FAST_LIB_FILES DONT_USE_CELLS CLOCK_WIRE_LAYER CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+	REPAIR_TIMING_ARGS))
 $(BUILD)/4_cts.odb: $(call stamp,4_cts)
 	$(call pnr_run,flow/cts.tcl,$(LOGS)/4_cts.log)
 
@@ -115,7 +116,7 @@ groute: $(BUILD)/5_1_grt.odb
 
 $(eval $(call stamp_rule,5_1_grt,$(BUILD)/4_cts.odb $(SDC_FILE) flow/common.tcl flow/corners.tcl flow/route_global.tcl,\
 	$(LAYOUT_SETTINGS) FAST_LIB_FILES DONT_USE_CELLS CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
+	CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN REPAIR_TIMING_ARGS))
 $(BUILD)/5_1_grt.odb: $(call stamp,5_1_grt)
 	$(call pnr_run,flow/route_global.tcl,$(LOGS)/5_1_grt.log)
 

@@ -26,7 +26,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 repair_design
 
 # Setup
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_TIMING_ARGS) -verbose
 
 estimate_parasitics -placement
 report_stage 3_3_repair
