@@ -34,7 +34,12 @@ own_checks() {
     step clocks_$revision make clocks REVISION=$revision CLOCK_STAGE=6_final
     step scan_$revision make scan-check REVISION=$revision SCAN_NETLIST=$build/6_final.v SCAN_CHECK_DIR=$build/scan_final
     step equivalence_$revision make equivalence REVISION=$revision EQ_NETLIST=$build/6_final.v
-    step pin_order_$revision make pin-order REVISION=$revision
+    step pin_order_$revision pin_order $revision
+}
+
+# The pin order written from the routed DEF must equal the committed one
+pin_order() {
+    make pin-order REVISION=$1 && [ -z "$(git status --porcelain -- doc/pins)" ]
 }
 
 step reset make reset-check
