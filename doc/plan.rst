@@ -433,11 +433,31 @@ Shortened outline
 -----------------
 
 After the base revision signs off, the north neighbor takes a strip off our north edge, sized to bring utilization
-to 56%, which is 1 - 50/56 of the base core height (about 24 um of 228 um). The netlist stays frozen. Placement,
-clock tree and routing are redone, the west, east and south pins keep their exact coordinates, and the north pins
-keep their order. Every target holds. ``signoff/apure_dsc_short.toml`` carries a ``[frozen]`` table against the
-base and its own outline goal. This revision is the one that tapes out, so the base floorplan is built to make it
-easy (the pin and macro-column rules above), and the scripts take the outline as a parameter from the first run.
+to 56%. The netlist stays frozen. Placement, clock tree and routing are redone, the west, east and south pins keep
+their exact coordinates, and the north pins keep their order. Every target holds. This revision is the one that
+tapes out, so the base floorplan is built to make it easy (the pin and macro-column rules above), and the scripts
+take the outline as a parameter from the first run.
+
+The strip is sized from the routed base. Its cells (23,990.3 um2, taps included) and macros (20,128.8 um2) at 56%
+need 78,784 um2 of core, which at the base's width of 376 um is 209.5 um. We take 776 rows (209.52 um), so the core
+loses 25.38 um and the die becomes 380.0 x 213.5 um. ``make gds REVISION=short`` builds it with the same scripts:
+
+* The revision starts from the base's synthesized netlist and keeps the base's scan chain order, so the 16
+  chains hold the same flops in the same sequence.
+* Every signal pin is read from the base's routed DEF. West, east and south pins land on exactly the same shapes,
+  because the die keeps those three edges. North pins keep their x and move down 25.38 um with the edge.
+* The north macros follow the new edge. The gap between the north and the south 256x256 macros shrinks from 66.9
+  to 41.5 um. A trial of this outline routed with no global-route overflow, and its tightest cell (106% of what
+  detailed routing can fill) lay beside the pins of a north line buffer, not in that gap, so the floorplan adds no
+  blockage there.
+* Setup repair may only size, buffer, clone gates and swap like pins. It rebuilds no cone of logic, so the
+  revision's logic stays that of the base after scan stitching.
+
+``signoff/apure_dsc_short.toml`` includes the same limits and adds an outline goal (die at most 81,200 um2), a
+``[frozen]`` table that holds ports, logic, pin shapes and pin order to the base after scan stitching (north pin
+shapes excepted), and the bump sources of the shorter die. The chip's bump array does not move with the strip, so
+the revision keeps the base's 50 um grid in die coordinates and loses the VDD row at y = 225 um, leaving 32 VDD and
+28 VSS bumps.
 
 Verification
 ------------
