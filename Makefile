@@ -178,7 +178,7 @@ check-floorplan: place
 
 # Pin order of a revision's routed layout, written into the documents
 PIN_ORDER = doc/pins/$(notdir $(BUILD)).csv
-.PHONY: pin-order pin-check
+.PHONY: pin-order pin-check views-pin-check
 pin-order: $(BUILD)/6_final.def
 	mkdir -p $(dir $(PIN_ORDER))
 	python3 scripts/pin_order.py $(BUILD)/6_final.def > $(PIN_ORDER)
@@ -186,6 +186,10 @@ pin-order: $(BUILD)/6_final.def
 # The west, east and south pins of the shortened revision against the base's, and the north pins' order
 pin-check: $(BUILD)/6_final.def
 	python3 scripts/compare_pins.py $(BASE_BUILD)/6_final.def $(BUILD)/6_final.def
+
+# The same comparison on the abstract LEFs of the two revisions' views
+views-pin-check:
+	python3 scripts/compare_pins.py $(BASE_BUILD)/views/apure_dsc.lef $(BUILD)/views/apure_dsc.lef
 
 # Rebuild both revisions to GDS, then the project's own checks and the whole sign-off run of each
 signoff:
