@@ -7,10 +7,9 @@ stream from the receiver PHY on its west edge, decodes the VESA DSC 1.2a slices 
 on the south edge, and the core clock, reset, test pins and interrupt use the north edge. The block is laid out
 flat in the ASAP7 kit with 12 SRAM and register-file macros, and it has no level below it.
 
-The chip team receives two revisions. The base revision is signed off. The shortened revision gives a strip of
-its north edge to the north neighbour and keeps everything else, and it is the one that tapes out. Its layout and
-sign-off are being done now, so each of its figures below is a placeholder until its sign-off run is recorded.
-The port behaviour, the registers and the link framing are specified in *Apure-DSC interfaces*.
+The chip team receives two revisions, both signed off. The shortened revision gives a strip of its north edge to
+the north neighbour and keeps everything else, and it is the one that tapes out. Its layout and sign-off are
+recorded in *Shortened revision* (``runs/short_revision.rst``). The port behaviour, the registers and the link framing are specified in *Apure-DSC interfaces*.
 
 Outlines
 --------
@@ -36,7 +35,7 @@ starts at (0.052, 0.160) um, so the abstract is that much larger than the die ar
      - 380.054 x 213.68 um
    * - Utilization, routed
      - 49.95%
-     - |short-util|
+     - 56.11%
 
 The base core was sized for 50% utilization at 1.6:1. The shortened core keeps the base's width and takes the
 776 rows that bring the same cells and macros (23,990.3 um2 and 20,128.8 um2 in the routed base) to 56%. The
@@ -47,22 +46,22 @@ settings are in ``flow/config.mk``, and ``REVISION=short`` selects them.
 
    * - Figure
      - Base (whole sign-off run 2, commit ``d425587``)
-     - Shortened (|short-run|)
+     - Shortened (whole run in ``make signoff`` on commit ``4098991``)
    * - Verdict
      - ``SIGNOFF PASS``, 28 checks passed and none failed
-     - |short-verdict|
+     - ``SIGNOFF PASS``, 29 checks passed and none failed
    * - Worst setup at SS, func, 5% OCV
      - +28.5 ps on ``core_clk``
-     - |short-setup|
+     - +30.1 ps on ``core_clk``
    * - Worst hold, all modes and corners
      - +5.6 ps at FF (``hwdata[10]`` into ``hrdata[10]``'s register)
-     - |short-hold|
+     - +5.1 ps at SS (``scan_in[5]`` into its chain's first flop)
    * - Power at SS, workload
      - 75.24 mW, of which 49.82 mW in the macros
-     - |short-power|
+     - 75.52 mW, of which 49.84 mW in the macros
    * - DRC deck
      - no marker beyond the rules that stock blocks break, on 188 of the die's 936 windows
-     - |short-drc|
+     - no marker beyond the rules that stock blocks break, on 172 of the die's 858 windows
 
 The base layout that ``make gds`` builds in ``build/apure_dsc`` is byte for byte the one that was signed off.
 The flow of the shortened revision rebuilt it with the changed scripts and wrote the same ``6_final.def`` and
@@ -203,11 +202,12 @@ its die, which is the VDD row at y = 225 um, so it has 32 VDD and 28 VSS bumps. 
 the source points of each revision's sign-off configuration from its floorplan DEF. If the top's bumps land
 elsewhere on the block, our IR figures no longer hold and must be measured again with the real points.
 
-The specification allows a static drop of 3% of the supply on each rail at SS, which is 18.9 mV at 0.63 V. The
-base used 1.98% (12.5 mV) on VDD and 2.27% (14.3 mV) on VSS in whole sign-off run 2 on commit ``d425587``, both
-at the lower FIFO register file near (42.9, 34.9) um. The shortened revision uses |short-ir|. These figures take
-the bumps as ideal sources, so the drop in the top's own grid, bumps and package adds to them. The 3% is our share
-of the chip's budget, not a margin that the top may spend.
+The specification allows a static drop of 3% of the supply on each rail at SS, which is 18.9 mV at 0.63 V. The base
+used 1.98% (12.5 mV) on VDD and 2.27% (14.3 mV) on VSS in whole sign-off run 2 on commit ``d425587``, both at the
+lower FIFO register file near (42.9, 34.9) um. The shortened revision uses 2.00% (12.6 mV) on VDD and 2.30% (14.5
+mV) on VSS in its whole run in ``make signoff`` on commit ``4098991``, at the same register file. These figures
+take the bumps as ideal sources, so the drop in the top's own grid, bumps and package adds to them. The 3% is our
+share of the chip's budget, not a margin that the top may spend.
 
 Clocks
 ------
@@ -270,7 +270,11 @@ register tree's leaves.
      - 76.9 ps
      - within 10.2 ps
 
-The shortened revision builds its trees again, with |short-latency|.
+The shortened revision builds its trees again. Its ``make clocks CLOCK_STAGE=6_final`` (in ``make signoff`` on
+commit ``4098991``) gives a mean ``core_clk`` arrival of 510.3 ps at SS and 266.9 ps at FF with 72.5 ps of skew at
+SS, ``lnk_clk`` 207.2 ps and ``hclk`` 186.6 ps. Its port registers lie within 40.3 ps of the mean at SS, the
+furthest being ``u_packetizer_0.dsi_valid``, 10 ps further than the tree builder's own aim of 30 ps and inside
+sign-off's port skew limit of 62.5 ps.
 
 Every port budget below counts from the clock edge at the register nearest the clock's mean arrival, not at the
 clock pin. The top must therefore clock the logic that faces our ports later than our clock pins by the mean
@@ -468,7 +472,8 @@ That is 30,694 flops in all. The longest chain takes 2,349 shift cycles to load,
 shifted patterns through all 16 chains for 2,605 cycles and every chain passed. The order of every chain, flop by
 flop, is in ``scan_chains.txt`` of the layout build (``build/apure_dsc/scan_chains.txt`` for the base),
 which is not committed. The shortened revision stitches that same order (``SCAN_ORDER`` in ``flow/config.mk``),
-and its scan check gives |short-scan|.
+and its scan check shifted all 16 chains for 2,605 cycles on its final netlist (``make signoff`` on
+commit ``4098991``).
 
 Views
 -----
@@ -523,19 +528,3 @@ load), against 389 ps in models written before this was fixed.
 The models describe the func mode only. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs,
 ``hreadyout`` and ``hresp`` are constant, and ``htrans[0]`` is not read. Scan shift at the top is timed from the
 netlist, the SPEF and ``apure_dsc.shift.sdc``.
-
-Open
-----
-
-* The figures marked for the shortened revision come from its whole sign-off run.
-
-.. |short-run| replace:: *run not yet recorded*
-.. |short-verdict| replace:: *not yet run*
-.. |short-setup| replace:: *not yet measured*
-.. |short-hold| replace:: *not yet measured*
-.. |short-power| replace:: *not yet measured*
-.. |short-drc| replace:: *not yet run*
-.. |short-util| replace:: *not yet measured*
-.. |short-ir| replace:: *not yet measured*
-.. |short-latency| replace:: *figures not yet measured*
-.. |short-scan| replace:: *a result not yet run*
