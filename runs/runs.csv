@@ -32,3 +32,7 @@ reset_port_buffers,2026-12-20,RTL f645e2e (port buffers on the reset pins),376x2
 whole_signoff_1,2026-12-20,RTL f645e2e (commit a8c4869),376x235,whole sign-off (SIGNOFF FAIL: a stale pending row and no record; VSS drop 3.43% open),159326,15.6,2126.2,1655.7,0.0,6.9,0,0,23996.7,49.96,6.09,whole_signoff.rst
 wide_straps,2026-12-20,RTL f645e2e (commit d425587),376x235,whole sign-off (SIGNOFF PASS),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,whole_signoff.rst
 short_trial,2026-12-20,RTL f645e2e (flow of 9a319dd; CORE_HEIGHT 209.52; 6 threads; pins not kept),376x209.5,GDS,162559,28.6,2058.8,1653.9,0.0,7.6,0,0,24239.2,56.32,4.81,short_outline_trial.rst
+short_build_1,2026-12-20,RTL f645e2e (commit 055edb3; base pins and scan order kept),376x209.52,GDS (frozen logic FAIL: 23314 registers behind rebuilt cones),162011,30.8,2058.2,1662.8,0.0,7.9,0,0,24162.4,56.22,5.24,short_revision.rst
+short_build_2,2026-12-20,RTL f645e2e (commit cb617d6; repairs keep the logic),376x209.52,GDS (sign-off frozen and timing pass),161576,16.6,2159.0,1655.5,0.0,1.8,0,0,24071.9,56.11,5.68,short_revision.rst
+make_signoff_short,2026-12-20,RTL f645e2e (commit 4098991; make signoff on a clean clone),376x209.52,whole sign-off (SIGNOFF PASS),161576,16.6,2159.0,1655.5,0.0,1.8,0,0,24071.9,56.11,5.68,make_signoff.rst
+make_signoff_base,2026-12-20,RTL f645e2e (commit 4098991; make signoff on a clean clone),376x235,whole sign-off (SIGNOFF PASS),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,make_signoff.rst

@@ -13,3 +13,17 @@ apure_dsc,setup_slack_ns,0.02853
 apure_dsc,synth_cells,132635
 apure_dsc,timed_endpoints,129248
 apure_dsc,wire_length_um,967773
+apure_dsc_short,bench_gpix_per_s,3.2
+apure_dsc_short,cell_area_um2,23804
+apure_dsc_short,core_area_um2,78779.9
+apure_dsc_short,die_area_um2,81138
+apure_dsc_short,excepted_endpoints,3324
+apure_dsc_short,exceptions,10
+apure_dsc_short,hold_slack_ns,0.00509
+apure_dsc_short,max_delays_ns,1.25
+apure_dsc_short,period_ns,1.25
+apure_dsc_short,power_mw,75.5161
+apure_dsc_short,setup_slack_ns,0.030109
+apure_dsc_short,synth_cells,132635
+apure_dsc_short,timed_endpoints,129248
+apure_dsc_short,wire_length_um,1.00169e+06
