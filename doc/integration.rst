@@ -9,7 +9,9 @@ flat in the ASAP7 kit with 12 SRAM and register-file macros, and it has no level
 
 The chip team receives two revisions, both signed off. The shortened revision gives a strip of its north edge to
 the north neighbour and keeps everything else, and it is the one that tapes out. Its layout and sign-off are
-recorded in *Shortened revision* (``runs/short_revision.rst``). The port behaviour, the registers and the link framing are specified in *Apure-DSC interfaces*.
+recorded in *Shortened revision* (``runs/short_revision.rst``). Both revisions are delivered as release 1.0 (tag
+``v1.0``), whose ``make signoff`` under the release bars is recorded in *Release 1.0* (``runs/release.rst``) and
+reproduced the figures given here. The port behaviour, the registers and the link framing are specified in *Apure-DSC interfaces*.
 
 Outlines
 --------
@@ -482,7 +484,8 @@ Views
 REVISION=short`` those of the shortened revision into ``build/apure_dsc_short/views``. The shortened build
 makes the base layout first if it is missing, because it takes the base's netlist, pins and scan order. The
 Liberty model and SPEF of each corner are written by a separate tool run, with only that corner's libraries
-loaded (``flow/views.tcl``).
+loaded (``flow/views.tcl``). Both commands were run on a clean checkout of ``v1.0`` (*Release 1.0*), and gave
+the same files as the working build, apart from the date stamps inside the GDS.
 
 .. list-table:: Hand-off views
    :header-rows: 1
