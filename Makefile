@@ -3,7 +3,7 @@
 include flow/config.mk
 
 ifeq ($(REVISION),short)
-BUILD ?= build/$(DESIGN_NAME)_short
+BUILD ?= build/$(DESIGN_NAME)_short$(if $(ECO),_$(ECO))
 else
 BUILD ?= build/$(DESIGN_NAME)
 endif
@@ -134,9 +134,26 @@ $(BUILD)/5_2_route.def $(BUILD)/5_2_route.v: $(BUILD)/5_2_route.odb
 # Filler cells and supply connections, then the final database, DEF and netlist
 fill: $(BUILD)/6_final.odb
 
+ifndef ECO
 $(eval $(call stamp_rule,6_final,$(BUILD)/5_2_route.odb flow/common.tcl flow/fill.tcl,$(LAYOUT_SETTINGS) FILL_CELLS))
 $(BUILD)/6_final.odb: $(call stamp,6_final)
 	$(call pnr_run,flow/fill.tcl,$(LOGS)/6_final.log)
+else
+# ECO on the shortened revision's routed database (ECO=eco1). The script edits, routes and fills a copy of it,
+# at the ends that eco/ECO_hold_ends.tsv lists.
+export ECO_START = build/$(DESIGN_NAME)_short
+.PHONY: eco-start
+eco-start:
+	$(MAKE) gds REVISION=short ECO=
+
+$(call stamp,$(ECO)): eco-start
+
+$(eval $(call stamp_rule,$(ECO),$(ECO_START)/5_2_route.odb eco/$(ECO)_hold_ends.tsv $(SDC_FILE) $(SHIFT_SDC_FILE) \
+	flow/common.tcl flow/corners.tcl eco/$(ECO).tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER ROUTE_TIME_LIMIT FILL_CELLS ECO_HOLD_BUFFER ECO_SETUP_GUARD))
+$(BUILD)/6_final.odb: $(call stamp,$(ECO))
+	$(call pnr_run,eco/$(ECO).tcl,$(LOGS)/$(ECO).log)
+endif
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
@@ -173,8 +190,9 @@ clocks: $(BUILD)/$(CLOCK_STAGE).odb
 ci-flow: place
 	python3 tools/check_flow_logs.py $(LOGS)
 
-check-floorplan: place
-	$(PNR) scripts/check_floorplan.tcl
+CHECK_STAGE ?= $(if $(ECO),6_final,3_4_place)
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR) scripts/check_floorplan.tcl
 
 # Pin order of a revision's routed layout, written into the documents
 PIN_ORDER = doc/pins/$(notdir $(BUILD)).csv

@@ -70,6 +70,12 @@ else
 $(error REVISION is base or short, not $(REVISION))
 endif
 
+# ECO 1 on the shortened revision (ECO=eco1)
+# Each end that eco/eco1_hold_ends.tsv lists gets a buffer on its own pin, unless the buffer would take its
+# setup slack below the guard, in ps.
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_SETUP_GUARD = 60
+
 # Power grid
 export STRAP_WIDTH = 3.2
 export STRAP_PITCH = 9.984
