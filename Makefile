@@ -209,9 +209,24 @@ pin-check: $(BUILD)/6_final.def
 views-pin-check:
 	python3 scripts/compare_pins.py $(BASE_BUILD)/views/apure_dsc.lef $(BUILD)/views/apure_dsc.lef
 
-# Rebuild both revisions to GDS, then the project's own checks and the whole sign-off run of each
+# Rebuild the base, the shortened revision and its ECO to GDS, then the own checks and the whole sign-off runs
 signoff:
 	scripts/signoff.sh
+
+# Timing with the top's feedthroughs: a copy of the routed layout with a wire on every reserved M7 track, timed by
+# the sign-off command and compared with the whole sign-off run of the layout itself
+SIGNOFF_NAME = $(notdir $(BUILD))
+FEEDTHROUGH_DIR = build/feedthrough/$(SIGNOFF_NAME)
+FEEDTHROUGH_BASE ?= build/signoff/$(SIGNOFF_NAME)
+.PHONY: feedthrough-timing
+feedthrough-timing: $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	mkdir -p $(FEEDTHROUGH_DIR)/layout
+	python3 scripts/feedthrough_def.py $(BUILD)/6_final.def $(FEEDTHROUGH_DIR)/layout/6_final.def $(TECH_LEF)
+	ln -sf $(realpath $(BUILD)/6_final.gds) $(FEEDTHROUGH_DIR)/layout/6_final.gds
+	signoff run signoff/$(SIGNOFF_NAME).toml --only parasitics,corners,slack,clocks,electrical -j 4 \
+	  -D build=$(FEEDTHROUGH_DIR)/layout --out $(FEEDTHROUGH_DIR)/signoff
+	python3 scripts/feedthrough_compare.py $(FEEDTHROUGH_BASE) $(FEEDTHROUGH_DIR)/signoff > $(FEEDTHROUGH_DIR)/compare.txt
+	cat $(FEEDTHROUGH_DIR)/compare.txt
 
 clean-layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/stamps/[2-6]_*.md5
@@ -229,7 +244,13 @@ doc/layout.png: $(BUILD)/$(PICTURE_STAGE).def flow/picture.tcl
 
 # Scan shift through every chain of a layout netlist (the placed one unless SCAN_NETLIST names another)
 SCAN_NETLIST ?= $(BUILD)/3_4_place.v
+ifdef ECO
+SCAN_CHAIN_FILE ?= $(ECO_START)/scan_lengths.txt
+$(ECO_START)/scan_lengths.txt: eco-start
+	$(MAKE) $@ REVISION=short ECO=
+else
 SCAN_CHAIN_FILE ?= $(BUILD)/scan_lengths.txt
+endif
 SCAN_CHECK_DIR ?= $(BUILD)/scan_check
 STDCELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 

@@ -1,10 +1,11 @@
 #!/bin/bash
-# Full sign-off of both revisions from the committed sources: each layout to GDS, the project's own checks, and
-# the sign-off command on each routed block. Each step runs even if an earlier one failed, unless it needs a
-# layout that failed.
+# Full sign-off from the committed sources: the base, the shortened revision and its ECO to GDS, the project's
+# own checks on the base and on the ECO's layout, and the sign-off command on each of the two. The ECO's frozen
+# check ties it to the shortened revision before the ECO; SIGNOFF_SHORT=1 adds that revision's own checks and
+# whole run. Each step runs even if an earlier one failed, unless it needs a layout that failed.
 # SIGNOFF_JOBS sets the jobs of the sign-off command, and SIGNOFF_ARGS adds options such as --release. With 8
-# jobs a whole run of one revision took under two hours and its largest process held up to 30 GB, so the two
-# runs go one after the other, with nothing else on a 48 GB machine.
+# jobs a whole run of one revision took under two hours and its largest process held up to 30 GB, so the runs
+# go one after the other, with nothing else on a 48 GB machine.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,29 +28,43 @@ step() {
     fi
 }
 
-# Own checks on one revision's routed layout
+# Own checks on one layout: NAME, BUILD, then the make options that select it
 own_checks() {
-    local revision=$1 build=$2
-    step floorplan_$revision make check-floorplan REVISION=$revision
-    step clocks_$revision make clocks REVISION=$revision CLOCK_STAGE=6_final
-    step scan_$revision make scan-check REVISION=$revision SCAN_NETLIST=$build/6_final.v SCAN_CHECK_DIR=$build/scan_final
-    step equivalence_$revision make equivalence REVISION=$revision EQ_NETLIST=$build/6_final.v
-    step pin_order_$revision pin_order $revision
+    local name=$1 build=$2
+    shift 2
+    step floorplan_$name make check-floorplan "$@"
+    step clocks_$name make clocks CLOCK_STAGE=6_final "$@"
+    step scan_$name make scan-check SCAN_NETLIST=$build/6_final.v SCAN_CHECK_DIR=$build/scan_final "$@"
+    step equivalence_$name make equivalence EQ_NETLIST=$build/6_final.v "$@"
+    step pin_order_$name pin_order "$@"
 }
 
 # The pin order written from the routed DEF must equal the committed one
 pin_order() {
-    make pin-order REVISION=$1 && [ -z "$(git status --porcelain -- doc/pins)" ]
+    make pin-order "$@" && [ -z "$(git status --porcelain -- doc/pins)" ]
+}
+
+# The ECO's pins equal the shortened revision's, edge by edge and in order; the files differ in their first
+# line, which names the DEF
+same_pin_order() {
+    cmp <(tail -n +2 doc/pins/apure_dsc_short.csv) <(tail -n +2 doc/pins/apure_dsc_short_eco1.csv)
 }
 
 step reset make reset-check
 step layout_base make gds REVISION=base
 step layout_short make gds REVISION=short
+step layout_eco1 make gds REVISION=short ECO=eco1
 if [ "${result[layout_base]}" = pass ]; then
-    own_checks base build/apure_dsc
+    own_checks base build/apure_dsc REVISION=base
 fi
-if [ "${result[layout_short]}" = pass ]; then
-    own_checks short build/apure_dsc_short
+if [ "${result[layout_eco1]}" = pass ]; then
+    own_checks eco1 build/apure_dsc_short_eco1 REVISION=short ECO=eco1
+    step pin_order_eco1_short same_pin_order
+    step pins_eco1 make pin-check REVISION=short ECO=eco1
+    step signoff_eco1 signoff run signoff/apure_dsc_short_eco1.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
+fi
+if [ "${SIGNOFF_SHORT:-0}" = 1 ] && [ "${result[layout_short]}" = pass ]; then
+    own_checks short build/apure_dsc_short REVISION=short
     step pins_short make pin-check REVISION=short
     step signoff_short signoff run signoff/apure_dsc_short.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
 fi

@@ -1,0 +1,66 @@
+ECO 1: hold margin of the shortened revision
+============================================
+
+The shortened revision of release 1.0 (commit ``83e200a``) signed off with a worst hold slack of +5.1 ps, on
+``scan_in[5]`` at SS. Flat timing at the top has read hold inside a block 4 to 6 ps worse than the block alone, so
+we keep 10 ps in the block. ECO 1 adds hold buffers to the routed database of that revision and leaves everything
+else as it stands. Its layout is the one that tapes out.
+
+How it is built
+---------------
+
+``make gds REVISION=short ECO=eco1`` builds the shortened revision as before (its layout is byte for byte the one
+of release 1.0), then runs ``eco/eco1.tcl`` on a copy of its routed database (``5_2_route``, before fill) in
+``build/apure_dsc_short_eco1``:
+
+1. Each end in ``eco/eco1_hold_ends.tsv`` gets one ``BUFx2_ASAP7_75t_R`` on its own pin, placed at the pin. An end
+   whose setup slack at SS is under 60 ps would be left as it is and reported. None is.
+2. Every cell of the start is locked while the new buffers are legalized, so only the buffers move into free sites.
+3. The nets that lost a pin are stripped of their wires. Incremental global routing and detailed routing then wire
+   them and the new nets. No other net is taken up.
+4. Fill is laid again, the supplies are connected, and the database, DEF, netlist and GDS are written as
+   ``6_final``.
+
+The RTL, the netlist and the scripts of the shortened revision are not changed. ``signoff/apure_dsc_short_eco1.toml``
+judges the result with the same limits, a hold goal of 10 ps and the outline goal of the shortened revision. Its
+``[frozen]`` table starts at the routed start database and keeps ports, logic, pins, pin order, outline, clock tree
+and placement, so no start cell may move or go.
+
+The ends
+--------
+
+``eco/eco1_hold_ends.tsv`` lists every end that the whole sign-off run of release 1.0 timed under 12 ps of hold in
+any mode at SS, TT or FF. It was written from that run's timing tables with::
+
+    python3 scripts/eco_hold_ends.py build/signoff/apure_dsc_short/timing 12 "..." > eco/eco1_hold_ends.tsv
+
+The aim of 12 ps keeps 2 ps over the goal for the wires that the ECO moves. The list has 371 ends:
+
+============================================  =====  ==============================================
+Ends                                          Count  Worst hold at sign-off
+============================================  =====  ==============================================
+Scan inputs fed by the previous flop           350    +8.8 ps at FF
+``scan_in[5]`` into its chain's first flop    1      +5.1 ps at SS
+Data inputs of link input registers           17     +10.9 ps at FF (``lnk_sym[56]``)
+Write data of engine 0's rate buffer          3      +8.0 ps at FF (``wd_in[37]``)
+============================================  =====  ==============================================
+
+The flow's hold repair aims at 10 ps at the clock tree and at global route, on estimated wires. At global route
+it left the worst end of each clock at 10.1 to 12.9 ps at FF, so many ends sat just above the margin. Detailed
+routing and sign-off's extraction then moved each of them by a few picoseconds either way, and 24 fell below
+10 ps at FF. A scan hop from one flop's output to the next flop's scan input has no cell in its path, so a shift
+of a few picoseconds in the leaf clocks or the wire goes straight into its slack.
+
+``scan_in[5]`` lost more. Its input delay counts from the mean arrival of ``core_clk`` at the registers, and its
+first flop hangs two clock gates deep in engine 2, on a leaf 85 ps after that mean at SS. Only the input buffer and
+two inverters of the scan input's path stand against that late clock. In the flow's own timing at SS, this end had
++23.7 ps on the global routes and +1.8 ps once routed and extracted (sign-off read +5.1 ps). The clock moved
+almost as one, with the reference register 40.7 ps and the flop 44.5 ps earlier, but the data path from the pin to
+the flop shrank from 130.5 to 106.0 ps, most of it in the last inverter and its wire (69.4 to 51.5 ps). Global
+routing had priced that wire well above what detailed routing made of it.
+
+Running it on another layout
+----------------------------
+
+The list belongs to the start database of release 1.0. If that database changes, its whole sign-off run must be
+repeated and the list written again from it before the ECO is rebuilt.
