@@ -2,16 +2,21 @@ Apure-DSC integration notes
 ===========================
 
 Apure-DSC is the DisplayPort-to-DSI bridge of the headset chip. It takes the four-lane DisplayPort 1.4a main
-stream from the receiver PHY on its west edge, decodes the VESA DSC 1.2a slices in it with four slice engines at
-800 MHz, and drives one MIPI DSI-2 port for each eye's panel on its east edge. Registers sit on an AHB-Lite port
+stream from the receiver PHY on its west edge, decodes its compressed slices with four slice engines at 800 MHz,
+and drives one MIPI DSI-2 port for each eye's panel on its east edge. The engines decode a subset of VESA DSC 1.2a
+with departures of our own, which have not been checked against VESA's model (*Apure-DSC codec subset*, section
+*Departures from DSC 1.2a*). A stream from a DSC 1.2a encoder will in general not decode, so the encoder at the
+source must follow that subset. Registers sit on an AHB-Lite port
 on the south edge, and the core clock, reset, test pins and interrupt use the north edge. The block is laid out
 flat in the ASAP7 kit with 12 SRAM and register-file macros, and it has no level below it.
 
 The chip team receives two revisions, both signed off. The shortened revision gives a strip of its north edge to
-the north neighbour and keeps everything else, and it is the one that tapes out. Its layout and sign-off are
-recorded in *Shortened revision* (``runs/short_revision.rst``). Both revisions are delivered as release 1.0 (tag
-``v1.0``), whose ``make signoff`` under the release bars is recorded in *Release 1.0* (``runs/release.rst``) and
-reproduced the figures given here. The port behaviour, the registers and the link framing are specified in *Apure-DSC interfaces*.
+the north neighbour and keeps everything else. Its layout and sign-off are recorded in *Shortened revision*
+(``runs/short_revision.rst``). Both revisions were delivered as release 1.0, commit ``83e200a``, whose ``make
+signoff`` under the release bars is recorded in *Release 1.0* (``runs/release.rst``). ECO 1 then added 371 hold
+buffers to the routed shortened revision and left the rest of it as it was (*ECO 1: hold margin of the shortened
+revision*, ``eco/README.rst``). The layout after ECO 1 is the one that tapes out. The port behaviour, the
+registers and the link framing are specified in *Apure-DSC interfaces*.
 
 Outlines
 --------
@@ -484,8 +489,11 @@ Views
 REVISION=short`` those of the shortened revision into ``build/apure_dsc_short/views``. The shortened build
 makes the base layout first if it is missing, because it takes the base's netlist, pins and scan order. The
 Liberty model and SPEF of each corner are written by a separate tool run, with only that corner's libraries
-loaded (``flow/views.tcl``). Both commands were run on a clean checkout of ``v1.0`` (*Release 1.0*), and gave
-the same files as the working build, apart from the date stamps inside the GDS.
+loaded (``flow/views.tcl``). Both commands were run on a clean checkout of release 1.0 (*Release 1.0*), and gave
+the same files as the working build, apart from the date stamps inside the GDS. ``make views REVISION=short
+ECO=eco1`` writes the views of the layout after ECO 1 into ``build/apure_dsc_short_eco1/views``. Its abstract LEF
+equals the shortened revision's byte for byte, and ``make views-pin-check REVISION=short ECO=eco1`` finds its 384
+west, east and south pins identical to the base's and its 37 north pins in order.
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -8,6 +8,7 @@ read_corner_libraries
 read_db $::env(ECO_START)/5_2_route.odb
 read_tree_constraints
 set block [ord::get_db_block]
+file mkdir $build/reports
 
 # Ends to buffer
 # An end keeps its slack where the buffer would take setup below the guard, and is reported.
