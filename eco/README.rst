@@ -4,7 +4,8 @@ ECO 1: hold margin of the shortened revision
 The shortened revision of release 1.0 (commit ``83e200a``) signed off with a worst hold slack of +5.1 ps, on
 ``scan_in[5]`` at SS. Flat timing at the top has read hold inside a block 4 to 6 ps worse than the block alone, so
 we keep 10 ps in the block. ECO 1 adds hold buffers to the routed database of that revision and leaves everything
-else as it stands. Its layout is the one that tapes out.
+else as it stands, so that 10 ps hold with and without the top's feedthrough wires on the reserved M7 tracks. Its
+layout is the one that tapes out.
 
 How it is built
 ---------------
@@ -29,21 +30,27 @@ and placement, so no start cell may move or go.
 The ends
 --------
 
-``eco/eco1_hold_ends.tsv`` lists every end that the whole sign-off run of release 1.0 timed under 12 ps of hold in
-any mode at SS, TT or FF. It was written from that run's timing tables with::
+``eco/eco1_hold_ends.tsv`` lists every end of the start that sign-off timed under 12 ps of hold in any mode at SS,
+TT or FF, either in the whole run of release 1.0 or with the feedthrough wires added (``make feedthrough-timing``).
+It was written from the two runs' timing tables, each folder named for its run, with::
 
-    python3 scripts/eco_hold_ends.py build/signoff/apure_dsc_short/timing 12 "..." > eco/eco1_hold_ends.tsv
+    python3 scripts/eco_hold_ends.py 12 "..." release_1_0/timing release_1_0_feedthroughs/timing > eco/eco1_hold_ends.tsv
 
-The aim of 12 ps keeps 2 ps over the goal for the wires that the ECO moves. The list has 371 ends:
+The aim of 12 ps keeps 2 ps over the goal for the wires that the ECO moves. The list has 412 ends:
 
 ============================================  =====  ==============================================
-Ends                                          Count  Worst hold at sign-off
+Ends                                          Count  Worst hold at sign-off, either run
 ============================================  =====  ==============================================
-Scan inputs fed by the previous flop           350    +8.8 ps at FF
-``scan_in[5]`` into its chain's first flop    1      +5.1 ps at SS
-Data inputs of link input registers           17     +10.9 ps at FF (``lnk_sym[56]``)
+Scan inputs fed by the previous flop           389    +8.2 ps at FF, with the feedthroughs
+``scan_in[5]`` into its chain's first flop    1      +5.1 ps at SS, without them
+Data inputs of link input registers           18     +10.6 ps at FF (``lnk_sym[56]``)
 Write data of engine 0's rate buffer          3      +8.0 ps at FF (``wd_in[37]``)
+``core_rst_n`` into its synchronizer          1      +9.5 ps at FF in shift, with the feedthroughs
 ============================================  =====  ==============================================
+
+The feedthroughs add capacitance to whatever of ours runs on M7. That slows most data paths, but where a capture
+clock's leaf net has M7 wire it makes the clock later and takes hold away, by up to 17 ps at SS. With the wires,
+213 ends fell under 12 ps that had more without them.
 
 The flow's hold repair aims at 10 ps at the clock tree and at global route, on estimated wires. At global route
 it left the worst end of each clock at 10.1 to 12.9 ps at FF, so many ends sat just above the margin. Detailed

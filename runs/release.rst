@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``83e200a``, tagged ``v1.0``. ``make signoff`` ran as one command in a clean clone of it,
+Release 1.0 is commit ``83e200a``. ``make signoff`` ran as one command in a clean clone of it,
 with ``SIGNOFF_ARGS=--release``, an empty ``build/`` link and an empty home folder: the four-state reset check,
 both revisions to GDS, the project's own checks on each, the pin comparison of the shortened revision with the
 base, and the whole sign-off run of the shortened revision followed by that of the base, each with 8 jobs and the

@@ -36,5 +36,5 @@ short_build_1,2026-12-20,RTL f645e2e (commit 055edb3; base pins and scan order k
 short_build_2,2026-12-20,RTL f645e2e (commit cb617d6; repairs keep the logic),376x209.52,GDS (sign-off frozen and timing pass),161576,16.6,2159.0,1655.5,0.0,1.8,0,0,24071.9,56.11,5.68,short_revision.rst
 make_signoff_short,2026-12-20,RTL f645e2e (commit 4098991; make signoff on a clean clone),376x209.52,whole sign-off (SIGNOFF PASS),161576,16.6,2159.0,1655.5,0.0,1.8,0,0,24071.9,56.11,5.68,make_signoff.rst
 make_signoff_base,2026-12-20,RTL f645e2e (commit 4098991; make signoff on a clean clone),376x235,whole sign-off (SIGNOFF PASS),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,make_signoff.rst
-release_short,2026-12-21,RTL f645e2e (v1.0 at commit 83e200a; make signoff --release on a clean clone),376x209.52,whole sign-off with the release bars (SIGNOFF PASS),161576,16.6,2159.0,1655.5,0.0,1.8,0,0,24071.9,56.11,5.68,release.rst
-release_base,2026-12-21,RTL f645e2e (v1.0 at commit 83e200a; make signoff --release on a clean clone),376x235,whole sign-off with the release bars (SIGNOFF PASS),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,release.rst
+release_short,2026-12-21,RTL f645e2e (release 1.0 at commit 83e200a; make signoff --release on a clean clone),376x209.52,whole sign-off with the release bars (SIGNOFF PASS),161576,16.6,2159.0,1655.5,0.0,1.8,0,0,24071.9,56.11,5.68,release.rst
+release_base,2026-12-21,RTL f645e2e (release 1.0 at commit 83e200a; make signoff --release on a clean clone),376x235,whole sign-off with the release bars (SIGNOFF PASS),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,release.rst
