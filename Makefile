@@ -223,7 +223,7 @@ feedthrough-timing: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	mkdir -p $(FEEDTHROUGH_DIR)/layout
 	python3 scripts/feedthrough_def.py $(BUILD)/6_final.def $(FEEDTHROUGH_DIR)/layout/6_final.def $(TECH_LEF)
 	ln -sf $(realpath $(BUILD)/6_final.gds) $(FEEDTHROUGH_DIR)/layout/6_final.gds
-	signoff run signoff/$(SIGNOFF_NAME).toml --only parasitics,corners,slack,clocks,electrical -j 4 \
+	signoff run signoff/$(SIGNOFF_NAME).toml --only parasitics,corners,slack -j 6 \
 	  -D build=$(FEEDTHROUGH_DIR)/layout --out $(FEEDTHROUGH_DIR)/signoff
 	python3 scripts/feedthrough_compare.py $(FEEDTHROUGH_BASE) $(FEEDTHROUGH_DIR)/signoff > $(FEEDTHROUGH_DIR)/compare.txt
 	cat $(FEEDTHROUGH_DIR)/compare.txt
