@@ -38,3 +38,10 @@ make_signoff_short,2026-12-20,RTL f645e2e (commit 4098991; make signoff on a cle
 make_signoff_base,2026-12-20,RTL f645e2e (commit 4098991; make signoff on a clean clone),376x235,whole sign-off (SIGNOFF PASS),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,make_signoff.rst
 release_short,2026-12-21,RTL f645e2e (release 1.0 at commit 83e200a; make signoff --release on a clean clone),376x209.52,whole sign-off with the release bars (SIGNOFF PASS),161576,16.6,2159.0,1655.5,0.0,1.8,0,0,24071.9,56.11,5.68,release.rst
 release_base,2026-12-21,RTL f645e2e (release 1.0 at commit 83e200a; make signoff --release on a clean clone),376x235,whole sign-off with the release bars (SIGNOFF PASS),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,release.rst
+eco1_build1,2026-12-21,RTL f645e2e (ECO 1 build 1 on release 1.0's routed shortened revision; commit f992baf),376x209.52,ECO: 371 hold buffers routed and filled (flow timing),161947,16.5,2158.1,1655.0,0.0,11.3,0,0,24099.0,56.14,5.67,eco1.rst
+feedthrough_release_short,2026-12-21,release 1.0 shortened layout (commit 83e200a) with a wire on every reserved M7 track,376x209.52,sign-off timing with feedthroughs (setup at SS; hold worst of SS TT FF),161576,21.6,2194.9,1669.7,0.0,8.2,-,not run,24071.9,56.11,5.68,feedthrough_timing.rst
+feedthrough_eco1_build1,2026-12-21,ECO 1 build 1 layout (commit f992baf) with a wire on every reserved M7 track,376x209.52,sign-off timing with feedthroughs (hold 9.6 ps in shift at FF: below the ECO's goal),161947,21.6,2194.9,1669.7,0.0,9.6,-,not run,24099.0,56.14,5.67,feedthrough_timing.rst
+eco1_whole_build1,2026-12-21,ECO 1 build 1 layout (commit f992baf),376x209.52,whole sign-off stopped by the out-of-memory killer after 61 min (17 checks passed),161947,-,-,-,-,-,-,-,24099.0,56.14,5.67,eco1.rst
+eco1_build2,2026-12-21,RTL f645e2e (ECO 1 build 2; commit 4b1ffb2),376x209.52,ECO: 412 hold buffers routed and filled (flow timing),161988,16.5,2158.1,1655.0,0.0,11.3,0,0,24102.0,56.14,5.67,eco1.rst
+eco1_whole_build2,2026-12-21,ECO 1 build 2 layout (commit 4b1ffb2),376x209.52,whole sign-off (SIGNOFF PASS; 29 checks),161988,30.1,2205.1,1666.7,0.0,12.0,0,0,23834.0,56.14,5.67,eco1.rst
+feedthrough_eco1_build2,2026-12-21,ECO 1 build 2 layout (commit 4b1ffb2) with a wire on every reserved M7 track,376x209.52,sign-off timing with feedthroughs (slack 36 of 36 passed),161988,21.6,2194.9,1669.7,0.0,12.0,-,not run,24102.0,56.14,5.67,feedthrough_timing.rst

@@ -27,3 +27,17 @@ apure_dsc_short,setup_slack_ns,0.030109
 apure_dsc_short,synth_cells,132635
 apure_dsc_short,timed_endpoints,129248
 apure_dsc_short,wire_length_um,1.00169e+06
+apure_dsc_short_eco1,bench_gpix_per_s,3.2
+apure_dsc_short_eco1,cell_area_um2,23834
+apure_dsc_short_eco1,core_area_um2,78779.9
+apure_dsc_short_eco1,die_area_um2,81138
+apure_dsc_short_eco1,excepted_endpoints,3324
+apure_dsc_short_eco1,exceptions,10
+apure_dsc_short_eco1,hold_slack_ns,0.011995
+apure_dsc_short_eco1,max_delays_ns,1.25
+apure_dsc_short_eco1,period_ns,1.25
+apure_dsc_short_eco1,power_mw,75.5273
+apure_dsc_short_eco1,setup_slack_ns,0.030109
+apure_dsc_short_eco1,synth_cells,132635
+apure_dsc_short_eco1,timed_endpoints,129248
+apure_dsc_short_eco1,wire_length_um,1.00204e+06

@@ -1,0 +1,110 @@
+Timing with the top's feedthroughs
+==================================
+
+The top runs its feedthroughs from the receiver PHY to the north neighbour on every third M7 track over our
+block, and every M7 wire of ours lies beside one of those tracks. Our sign-off had seen the tracks empty. Here the
+sign-off command's timing checks ran on copies of the routed layout that hold one minimum-width M7 wire (0.032 um)
+on each of the 1,980 reserved tracks (x = 0.068 + 0.192 k um) over the die's full height, extracted together with
+our own wires. ``make feedthrough-timing`` writes the copy with ``scripts/feedthrough_def.py``, times it with
+``signoff run ... --only parasitics,corners,slack -D build=... --out ...``, and compares it with the layout's own
+whole sign-off run with ``scripts/feedthrough_compare.py``. Setup is at SS with 5% OCV on all
+three clocks, and hold at SS, TT and FF, in both modes.
+
+Making the command read the wires
+---------------------------------
+
+Three forms of the copy were tried on the layout of release 1.0 (commit ``83e200a``), in this order.
+
+1. Each wire as a net with no pin. Extraction ran, but the timer stopped at the first feedthrough in the
+   parasitics file (``[ERROR STA-1670] .../parasitics/SS.spef line 9488029, syntax error``), because a net
+   without pins has an empty connection list there.
+2. Each wire as a special net. The DEF reader refused ``SHAPE FEEDTHRU``, and with ``SHAPE STRIPE`` extraction
+   read the wires but took them as no neighbour of ours: 2,140,909 coupling capacitors and 150.29 pF on our nets,
+   exactly as without them. That run was stopped.
+3. Each wire as a net with an input pin at its north end, where it leaves the block. Extraction wrote 2,161,191
+   coupling capacitors, and our nets carried 4.48 pF more in all, over 0.1 fF more on 4,929 nets. This is the form
+   that ``scripts/feedthrough_def.py`` writes.
+
+The third form adds 1,980 input ports, which only the copy has. They drive nothing, so no path starts there.
+
+Release 1.0, the shortened revision before ECO 1
+------------------------------------------------
+
+Without the wires: the release run (``runs/release.rst``). With them: the copy of the same ``6_final.def``, timed
+with ``--only timing`` and stopped after its slack tables were written, before the constraint audit. Slacks are in
+ps, and the last column counts the ends of each clock that lose more than 5 ps.
+
+=====  ======  ========  ======================  ====================  ================
+Mode   Corner  Clock     Setup without / with    Hold without / with   Ends -5 ps setup
+                                                                        / hold
+=====  ======  ========  ======================  ====================  ================
+func   SS      core_clk  +30.1 / +21.6           +5.1 / +24.1          6,997 / 318
+func   SS      lnk_clk   +2205.1 / +2194.9       +33.2 / +33.1         504 / 0
+func   SS      hclk      +1666.7 / +1669.7       +33.8 / +36.9         2 / 0
+func   TT      core_clk  +350.6 / +344.6         +8.0 / +16.9          4,432 / 98
+func   FF      core_clk  +506.0 / +494.4         +7.6 / +8.2           2,916 / 2
+func   FF      lnk_clk   +2493.5 / +2491.5       +10.0 / +9.7          53 / 0
+func   FF      hclk      +2018.0 / +2016.5       +11.7 / +11.6         9 / 0
+shift  SS      core_clk  +4888.8 / +4878.4       +5.1 / +24.1          9,251 / 311
+shift  FF      core_clk  +5371.5 / +5356.8       +7.6 / +8.2           5,598 / 2
+=====  ======  ========  ======================  ====================  ================
+
+Setup and hold stayed met everywhere. The worst setup path at SS moved to another path and lost 8.5 ps of its
+margin. The feedthroughs slow whatever runs on M7, so most hold slacks grew. ``scan_in[5]``'s long wire is one of
+those, and its end went from +5.1 to +24.1 ps. Hold fell by more than 5 ps where a capture clock's leaf net has M7
+wire (1,224 clock nets gained capacitance, ``clknet_leaf_9_core_clk`` most, by 5.7 fF). At SS in the func mode
+those are 556 ends, 309 of them in engine 3, 89 in the frame control and 53 in DSI packetizer 1, and the lowest of
+them kept +31.1 ps.
+
+The worst setup path with the wires runs from ``g_engine[3].u_engine.line[8]`` to
+``g_engine[3].u_engine.u_rate_control.range[3]`` (+21.6 ps). Two of its nets lie beside a reserved track:
+``net2636`` went from 3.81 to 5.68 fF and ``_068869_`` from 5.49 to 6.14 fF. No net of ours gained more than 9.3 fF (``scan_out[15]``).
+
+The layout after ECO 1
+----------------------
+
+Build 1 of ECO 1 had buffered the 371 ends under 12 ps of the release run. With the wires it read:
+
+=====  ======  ========  ======================  ====================  ================
+Mode   Corner  Clock     Setup without / with    Hold without / with   Ends -5 ps setup
+                                                                        / hold
+=====  ======  ========  ======================  ====================  ================
+func   SS      core_clk  +30.1 / +21.6           +23.2 / +24.1         6,987 / 324
+func   FF      core_clk  +506.0 / +494.5         +12.0 / +10.6         2,911 / 2
+func   FF      lnk_clk   +2492.9 / +2491.7       +12.0 / +11.8         53 / 0
+shift  FF      core_clk  +5371.5 / +5356.9       +12.0 / +9.6          5,571 / 2
+=====  ======  ========  ======================  ====================  ================
+
+The shift mode at FF missed the ECO's 10 ps goal on ``core_rst_n`` into its reset synchronizer (+9.6 ps), and the
+func mode kept only +10.6 ps. Build 2 took its list from both runs of the start, with and without the wires
+(``runs/eco1.rst``), and buffered 412 ends. With the wires it reads:
+
+=====  ======  ========  ======================  ====================  ================
+Mode   Corner  Clock     Setup without / with    Hold without / with   Ends -5 ps setup
+                                                                        / hold
+=====  ======  ========  ======================  ====================  ================
+func   SS      core_clk  +30.1 / +21.6           +23.2 / +24.1         6,987 / 317
+func   SS      lnk_clk   +2205.1 / +2194.9       +35.7 / +35.5         504 / 0
+func   SS      hclk      +1666.7 / +1669.7       +33.8 / +36.9         2 / 0
+func   TT      core_clk  +350.6 / +344.6         +17.7 / +18.1         4,431 / 97
+func   FF      core_clk  +505.5 / +494.5         +12.0 / +12.0         2,911 / 2
+func   FF      lnk_clk   +2492.7 / +2491.7       +12.1 / +12.1         53 / 0
+func   FF      hclk      +2018.0 / +2016.5       +12.4 / +12.4         9 / 0
+shift  SS      core_clk  +4888.9 / +4878.1       +23.2 / +24.1         9,254 / 310
+shift  FF      core_clk  +5371.0 / +5356.8       +12.0 / +12.0         5,530 / 2
+=====  ======  ========  ======================  ====================  ================
+
+Without the wires the figures are those of the ECO's whole sign-off run (``runs/eco1.rst``); with them, ``signoff
+run signoff/apure_dsc_short_eco1.toml --only parasitics,corners,slack`` on the copy ended with slack 36 of 36
+items passed (``setup_slack_ns=0.021647 hold_slack_ns=0.011997``). Every mode keeps at least +12.0 ps of hold at
+SS, TT and FF with the wires and without them, and setup at SS keeps +21.6 ps. The wires add the same 4.48 pF to
+our nets as before the ECO, over 0.1 fF on 4,928 nets, and the worst setup path and its two nets beside a reserved
+track are the same as on release 1.0. No end misses a target with the wires present, so nothing was resized or
+moved off a track beside the feedthroughs.
+
+What this leaves out
+--------------------
+
+The wires are held at no potential and switch at no time, so the capacitance counts as to ground at both corners,
+as it does between our own nets. Crosstalk delay and noise from feedthroughs that switch against our wires are
+not in it. The extraction corner is the kit's only one.
