@@ -30,7 +30,7 @@ starts at (0.052, 0.160) um, so the abstract is that much larger than the die ar
 
    * - Item
      - Base
-     - Shortened (tapes out)
+     - Shortened, and after ECO 1 (tapes out)
    * - Core
      - 376.0 x 234.9 um, 870 rows, 88,322.9 um2
      - 376.0 x 209.52 um, 776 rows
@@ -42,7 +42,7 @@ starts at (0.052, 0.160) um, so the abstract is that much larger than the die ar
      - 380.054 x 213.68 um
    * - Utilization, routed
      - 49.95%
-     - 56.11%
+     - 56.11%, and 56.14% after ECO 1
 
 The base core was sized for 50% utilization at 1.6:1. The shortened core keeps the base's width and takes the
 776 rows that bring the same cells and macros (23,990.3 um2 and 20,128.8 um2 in the routed base) to 56%. The
@@ -54,25 +54,40 @@ settings are in ``flow/config.mk``, and ``REVISION=short`` selects them.
    * - Figure
      - Base (whole sign-off run 2, commit ``d425587``)
      - Shortened (whole run in ``make signoff`` on commit ``4098991``)
+     - After ECO 1 (whole run on the layout of commit ``4b1ffb2``)
    * - Verdict
      - ``SIGNOFF PASS``, 28 checks passed and none failed
+     - ``SIGNOFF PASS``, 29 checks passed and none failed
      - ``SIGNOFF PASS``, 29 checks passed and none failed
    * - Worst setup at SS, func, 5% OCV
      - +28.5 ps on ``core_clk``
      - +30.1 ps on ``core_clk``
+     - +30.1 ps on ``core_clk``
    * - Worst hold, all modes and corners
      - +5.6 ps at FF (``hwdata[10]`` into ``hrdata[10]``'s register)
      - +5.1 ps at SS (``scan_in[5]`` into its chain's first flop)
+     - +12.0 ps at FF (a scan input), goal at least 10 ps
    * - Power at SS, workload
      - 75.24 mW, of which 49.82 mW in the macros
      - 75.52 mW, of which 49.84 mW in the macros
+     - 75.53 mW, of which 49.84 mW in the macros
    * - DRC deck
      - no marker beyond the rules that stock blocks break, on 188 of the die's 936 windows
+     - no marker beyond the rules that stock blocks break, on 172 of the die's 858 windows
      - no marker beyond the rules that stock blocks break, on 172 of the die's 858 windows
 
 The base layout that ``make gds`` builds in ``build/apure_dsc`` is byte for byte the one that was signed off.
 The flow of the shortened revision rebuilt it with the changed scripts and wrote the same ``6_final.def`` and
 ``6_final.v``.
+
+Hold margin for the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the block keeps that
+margin itself. After ECO 1 every hold end of the tape-out layout has at least +12.0 ps in every mode at SS, TT
+and FF, with or without the feedthrough wires, and its sign-off holds it to at least +10 ps. Hold at the top
+stays met as long as flat timing reads our ends no more than 12 ps worse than we do. The ends nearest that limit
+are scan inputs fed straight from the previous flop, at FF.
 
 Pins
 ----
@@ -159,8 +174,14 @@ trial of that outline showed (*First look at the shortened outline*).
 Two things about these tracks need care at the top. The abstract LEF of ``make views`` obstructs every other layer
 over the whole block, but covers M7 with 1,979 strips that stop 0.048 um short of each reserved track's centre
 (half a wire and one spacing), so the top's router can use every reserved track and no other. The GDS has no layer
-for routing blockages, so there the tracks show only as empty. Our sign-off saw them empty, so the coupling between
-the feedthroughs and our M7 wires on the tracks beside them is not in our timing.
+for routing blockages, so there the tracks show only as empty.
+
+Our own sign-off sees the tracks empty. We also timed the tape-out layout with one minimum-width M7 wire on every
+reserved track over the die's full height, extracted with our wires (*Timing with the top's feedthroughs*,
+``runs/feedthrough_timing.rst``). The wires add 4.5 pF to our nets in all, at most 9.3 fF to one net. With them,
+setup at SS stays met at +21.6 ps (+30.1 ps without), and hold stays at or above +12.0 ps in every mode and corner.
+The capacitance counts as to ground, so crosstalk from feedthroughs that switch against our wires is not in
+these figures.
 
 Power
 -----

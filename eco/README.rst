@@ -4,8 +4,8 @@ ECO 1: hold margin of the shortened revision
 The shortened revision of release 1.0 (commit ``83e200a``) signed off with a worst hold slack of +5.1 ps, on
 ``scan_in[5]`` at SS. Flat timing at the top has read hold inside a block 4 to 6 ps worse than the block alone, so
 we keep 10 ps in the block. ECO 1 adds hold buffers to the routed database of that revision and leaves everything
-else as it stands, so that 10 ps hold with and without the top's feedthrough wires on the reserved M7 tracks. Its
-layout is the one that tapes out.
+else as it stands, so that every hold end keeps 10 ps with and without the top's feedthrough wires on the
+reserved M7 tracks. Its layout is the one that tapes out.
 
 How it is built
 ---------------
@@ -18,7 +18,8 @@ of release 1.0), then runs ``eco/eco1.tcl`` on a copy of its routed database (``
    whose setup slack at SS is under 60 ps would be left as it is and reported. None is.
 2. Every cell of the start is locked while the new buffers are legalized, so only the buffers move into free sites.
 3. The nets that lost a pin are stripped of their wires. Incremental global routing and detailed routing then wire
-   them and the new nets. No other net is taken up.
+   them and the new nets. The router may move a neighbouring wire to make room, so the frozen check counted 827
+   nets rerouted in build 2, the 412 new ones included.
 4. Fill is laid again, the supplies are connected, and the database, DEF, netlist and GDS are written as
    ``6_final``.
 
@@ -71,3 +72,11 @@ Running it on another layout
 
 The list belongs to the start database of release 1.0. If that database changes, its whole sign-off run must be
 repeated and the list written again from it before the ECO is rebuilt.
+
+Result
+------
+
+The whole sign-off run of ``apure_dsc_short_eco1`` on this layout ended in ``SIGNOFF PASS`` with 29 checks, the
+frozen check against the start included (``runs/eco1.rst``). Setup stays at +30.1 ps at SS, and the worst hold is
++12.0 ps at FF, +17.7 ps at TT and +23.2 ps at SS. With the feedthrough wires, setup is +21.6 ps and hold +12.0 ps
+(``runs/feedthrough_timing.rst``).
