@@ -13,9 +13,11 @@ flat in the ASAP7 kit with 12 SRAM and register-file macros, and it has no level
 The chip team receives two revisions, both signed off. The shortened revision gives a strip of its north edge to
 the north neighbour and keeps everything else. Its layout and sign-off are recorded in *Shortened revision*
 (``runs/short_revision.rst``). Both revisions were delivered as release 1.0, commit ``83e200a``, whose ``make
-signoff`` under the release bars is recorded in *Release 1.0* (``runs/release.rst``). ECO 1 then added 371 hold
+signoff`` under the release bars is recorded in *Release 1.0* (``runs/release.rst``). ECO 1 then added 412 hold
 buffers to the routed shortened revision and left the rest of it as it was (*ECO 1: hold margin of the shortened
-revision*, ``eco/README.rst``). The layout after ECO 1 is the one that tapes out. The port behaviour, the
+revision*, ``eco/README.rst``). The layout after ECO 1 is the one that tapes out. It was delivered with the base as
+release 1.1, commit ``28072a2``, whose ``make signoff`` under the release bars is recorded in *Release 1.1*
+(``runs/release_1_1.rst``). The port behaviour, the
 registers and the link framing are specified in *Apure-DSC interfaces*.
 
 Outlines
