@@ -76,7 +76,7 @@ settings are in ``flow/config.mk``, and ``REVISION=short`` selects them.
    * - DRC deck
      - no marker beyond the rules that stock blocks break, on 188 of the die's 936 windows
      - no marker beyond the rules that stock blocks break, on 172 of the die's 858 windows
-     - no marker beyond the rules that stock blocks break, on 172 of the die's 858 windows
+     - no marker beyond the rules that stock blocks break, on each of three draws of 172 of the die's 858 windows
 
 The base layout that ``make gds`` builds in ``build/apure_dsc`` is byte for byte the one that was signed off.
 The flow of the shortened revision rebuilt it with the changed scripts and wrote the same ``6_final.def`` and

@@ -108,3 +108,26 @@ in whole percent, and failed on the same layout with a bound of 55%), clock repo
 (core_clk skew 72.6 ps at SS against 72.5, port registers within 40.3 ps of the mean), 16 of 16 chains shifting for
 2,605 cycles on the final netlist, ``EQUIVALENT`` with the RTL, pin order equal to the shortened revision's, and
 384 pins identical to the base's with 37 north pins in order.
+
+Two more DRC draws
+------------------
+
+The drc check reads a drawn sample of 172 of the die's 858 windows on each run. Two more draws ran on the layout
+after ECO 1 that the release 1.1 run built (``runs/release_1_1.rst``), side by side and after that run had ended,
+each with its own output folder::
+
+    signoff run signoff/apure_dsc_short_eco1.toml --only drc --seed 1 --out build/so_eco1_drc_s1 -j 6
+    signoff run signoff/apure_dsc_short_eco1.toml --only drc --seed 2 --out build/so_eco1_drc_s2 -j 6
+
+=====================  ========  =================  ==============================  ===========
+Draw                   Windows   Result             Markers in the stock rules      Run time
+=====================  ========  =================  ==============================  ===========
+standard (release)     172       3 of 3 passed      65,972                          in the run
+seed 1                 172       3 of 3 passed      66,210                          37 min
+seed 2                 172       3 of 3 passed      64,870                          36 min
+=====================  ========  =================  ==============================  ===========
+
+Each draw found no marker beyond the 15 rules that stock blocks break too, and the GDS matched the database in
+wires and cells. Each run's largest process held 5.8 GB. The command reports how many windows a draw read but not
+which, and every window's GDS is the whole die, so how far the three draws overlap was not counted: together they
+read at most 516 of the 858 windows.

@@ -47,3 +47,5 @@ eco1_whole_build2,2026-12-21,ECO 1 build 2 layout (commit 4b1ffb2),376x209.52,wh
 feedthrough_eco1_build2,2026-12-21,ECO 1 build 2 layout (commit 4b1ffb2) with a wire on every reserved M7 track,376x209.52,sign-off timing with feedthroughs (slack 36 of 36 passed),161988,21.6,2194.9,1669.7,0.0,12.0,-,not run,24102.0,56.14,5.67,feedthrough_timing.rst
 release11_eco1,2026-12-21,RTL f645e2e (release 1.1 at commit 28072a2; make signoff --release on a clean clone; layout after ECO 1),376x209.52,whole sign-off with the release bars (SIGNOFF PASS; 30 checks),161988,30.1,2205.1,1666.7,0.0,12.0,0,0,23834.0,56.14,5.67,release_1_1.rst
 release11_base,2026-12-21,RTL f645e2e (release 1.1 at commit 28072a2; make signoff --release on a clean clone),376x235,whole sign-off with the release bars (SIGNOFF PASS; 29 checks),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,release_1_1.rst
+eco1_drc_seed1,2026-12-21,layout after ECO 1 (release 1.1 at commit 28072a2),376x209.52,drc check only with --seed 1 (172 of 858 windows; pass),161988,-,-,-,-,-,-,0 beyond stock rules,23834.0,56.14,5.67,eco1.rst
+eco1_drc_seed2,2026-12-21,layout after ECO 1 (release 1.1 at commit 28072a2),376x209.52,drc check only with --seed 2 (172 of 858 windows; pass),161988,-,-,-,-,-,-,0 beyond stock rules,23834.0,56.14,5.67,eco1.rst
