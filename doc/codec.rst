@@ -470,8 +470,7 @@ Timing of a slice in the decoder
 The decoder starts a slice ``initial_dec_delay`` core cycles after the first byte of the slice's first chunk is
 written into its rate buffer, or when it has finished the previous slice, whichever is later. From then on it
 decodes one pixel per cycle and never spends a cycle of its own between groups, lines or slices. It waits only
-when the mux words requested before the next group have not yet arrived, and each such cycle is an underflow
-event. Because the engine decodes one pixel per core clock and the picture line takes 1920 core cycles, the
+when the mux words requested before the next group have not yet arrived, and each such cycle raises ``rate_buffer_error``. Because the engine decodes one pixel per core clock and the picture line takes 1920 core cycles, the
 ``initial_dec_delay`` of the DSC rate model holds in core cycles.
 
 Rate buffer and the accept rule

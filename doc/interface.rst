@@ -50,7 +50,7 @@ Ports
      - out
      - 8
      - ``core_clk``
-     - byte valid; only a packet's last word may be partial
+     - byte valid; only a packet's last word may be partial. Bytes whose ``keep`` bit is 0 are 0
    * - ``dsi0_last``, ``dsi1_last``
      - out
      - 1
@@ -154,11 +154,11 @@ and the next frame needs a PPS packet of its own. After a skew above 8 symbol ti
 again on the next line start whose skew is within 8.
 
 Each line starts with BS (or SR), then VB-ID, Mvid (0x00) and Maud (0x00) on every lane. Bit 0 of VB-ID is set in a
-vertical blanking line and bit 6 is always set (compressed stream). Blanking fill (0x00 data symbols), an optional
-PPS packet and more fill follow, then BE. An active line's data follows BE in transfer units of 64 symbol times.
-A transfer unit holds ``N`` data symbol times and, when ``N`` is below 64, an FS, ``62 - N`` fill symbols and an FE.
-``N`` is at most 62, or exactly 64. The next BS ends the line's active region, and may cut the last transfer unit
-short.
+vertical blanking line and bit 6 is always set (compressed stream). The receiver reads only bit 0 of VB-ID.
+Blanking fill (0x00 data symbols), an optional PPS packet and more fill follow, then BE. An active line's data
+follows BE in transfer units of 64 symbol times. A transfer unit holds ``N`` data symbol times and, when ``N`` is
+below 64, an FS, ``62 - N`` fill symbols and an FE. ``N`` is at most 62, or exactly 64. The next BS ends the line's
+active region, and may cut the last transfer unit short.
 
 A frame is a run of vertical blanking lines followed by active lines. The first BS with VB-ID bit 0 set after an
 active line starts the vertical blanking that ends the frame. Each active line carries exactly
@@ -191,14 +191,14 @@ cannot be turned off, because no control for that is built.
 PPS packet
 ~~~~~~~~~~
 
-The picture parameter set travels in a secondary data packet in the fill of a vertical blanking line, before
-BE. It is laid out as follows. SS, then the header bytes HB0 = 0x00, HB1 = 0x10, HB2 = 0x7F, HB3 = 0x00,
-then one parity byte equal to the XOR of the four header bytes, then the 128 PPS bytes in 32 groups of four, each
-group followed by its parity byte (the XOR of the group). That is 165 bytes, padded with 0x00 to 168, then SE.
-The bytes are striped across the lanes like stream data. A packet with any parity byte wrong, or whose SE does
-not come right after its 42nd symbol time, is discarded and flagged (``pps_parity_error``). A secondary data
-packet with other header bytes is ignored without a flag. The 128 PPS bytes follow the DSC PPS layout given in
-the codec document.
+The picture parameter set travels in a secondary data packet in the fill of a vertical blanking line, or of the
+frame's first active line before its BE. It is laid out as follows. SS, then the header bytes HB0 = 0x00, HB1 =
+0x10, HB2 = 0x7F, HB3 = 0x00, then one parity byte equal to the XOR of the four header bytes, then the 128 PPS
+bytes in 32 groups of four, each group followed by its parity byte (the XOR of the group). That is 165 bytes,
+padded with 0x00 to 168, then SE. The bytes are striped across the lanes like stream data. A packet with any parity
+byte wrong, or whose SE does not come right after its 42nd symbol time, is discarded and flagged
+(``pps_parity_error``). A secondary data packet with other header bytes is ignored without a flag, whatever its
+parity bytes and length. The 128 PPS bytes follow the DSC PPS layout given in the codec document.
 
 A frame starts only if a PPS packet passed its parity check in the vertical blanking before it (up to the BE of
 the frame's first active line). When the blanking holds more than one PPS packet the last one decides, so a
@@ -208,12 +208,12 @@ not decoded: its data is dropped at the link, and no event is raised for it.
 PPS acceptance
 ~~~~~~~~~~~~~~
 
-The core accepts a PPS only when its copy of ``CTRL.core_enable`` is 1 and the PPS is inside the supported
-subset, as the codec document states (8 bpc, RGB, 4:4:4, picture width 7680, slice width 1920, the listed bit
-rates, and ``rc_bits`` within the rate buffer). A refused frame counts in ``REFUSED_COUNT`` and produces no DSI
-output. Its data is read from the FIFO and discarded at the link rate. ``pps_refused`` is raised only when the
-PPS is outside the subset. A frame refused because ``core_enable`` is 0 raises no event. A refused PPS leaves
-the ``PPS_*`` registers as they were.
+The core accepts a PPS only when its copy of ``CTRL.core_enable`` is 1 and the PPS is inside the supported subset,
+as the codec document states (8 bpc, RGB, 4:4:4, picture width 7680, slice width 1920, the listed bit rates, and
+``rc_bits`` within the rate buffer). A refused frame counts in ``REFUSED_COUNT`` and produces no DSI output. Its
+data is read from the FIFO and discarded at the link rate. ``pps_refused`` is raised for a PPS outside the subset
+whatever ``core_enable`` is. A frame refused only because ``core_enable`` is 0 raises no event. A refused PPS
+leaves the ``PPS_*`` registers as they were.
 
 DSI ports
 ---------
@@ -258,20 +258,22 @@ With ``DSI_TIMING.line_period`` at 0, its reset value, a port sends nothing betw
 packets start with the Vsync Start right before the first line's Hsync Start.
 
 With a nonzero ``line_period`` a port keeps sending sync packets through the vertical blanking, one in each line
-slot. Active lines go as before, each line's Hsync Start right after the previous line's long packet. Blanking
-starts when the frame's last packet is done, whether all its lines were sent or the last packet was completed
-with zeros at frame end. A line slot comes ``line_period`` core cycles after the previous one, which is the cycle
-in which the previous Hsync Start or Vsync Start was transferred. If that time has already passed when blanking
-starts, the first blanking packet follows the frame's last word after one idle cycle. While ``ready`` is low a
-slot waits, and the later slots count from its actual transfer. A ``line_period`` from 1 to 5 gives slots
-6 cycles apart.
+slot. Active lines go as before, each line's Hsync Start following the previous line's long packet after at most
+one idle cycle. Blanking starts when the frame's last packet is done, whether all its lines were sent or the last
+packet was completed with zeros at frame end. A line slot comes ``line_period`` core cycles after the previous one,
+which is the cycle in which the previous Hsync Start or Vsync Start was transferred. If that time has passed when
+blanking starts, or falls in the cycle right after the frame's last word, the first blanking packet follows that
+word after at most one idle cycle. While ``ready`` is low a slot waits, and the later slots count from its actual
+transfer. A ``line_period`` from 1 to 5 gives slots 6 cycles apart.
 
 The first ``front_porch`` blanking slots carry an Hsync Start and the next one the Vsync Start. Every later slot
-carries an Hsync Start until the next frame's first line, which goes (its Hsync Start and long packet) in the
-first slot after both its frame start has been seen and the Vsync Start has been sent. If a frame starts before
-its Vsync Start has been sent, because the front porch is longer than the link's blanking or because it is the
-first frame after a reset, the Vsync Start is sent at once and the first line follows it directly, as with
-``line_period`` 0. After the last frame the port goes on sending blanking packets.
+carries an Hsync Start until the next frame's first line, which goes (its Hsync Start and long packet) in the first
+slot after both its frame start has been seen and the Vsync Start has been sent. If a frame starts before its Vsync
+Start has been sent, because the front porch is longer than the link's blanking or because it is the first frame
+after a reset, the Vsync Start is sent at once and the first line follows it directly, as with ``line_period`` 0. A
+Vsync Start sent at once belongs to the new frame and carries its ``vc``. After the last frame the port goes on
+sending blanking packets. A port sees a frame start at most 100 core cycles after the BE of the frame's first
+active line reaches ``lnk_sym``.
 
 For example, with ``line_period`` 1975, ``front_porch`` 2 and ``ready`` high, take a frame whose last Hsync Start
 was transferred in cycle 0 and whose last long packet ends with a word in cycle 2498. The port sends Hsync Starts
@@ -300,8 +302,10 @@ handshake, within 160 cycles. A long packet that is still open is then completed
 own pace, and ``dsi_abort`` is raised. Lines whose long packet has not started are not sent, although the Hsync
 Start of the first of them may already be out. The next frame's packets follow on the same port, so a Vsync
 Start never overtakes the end of the previous frame. A frame whose bytes all arrive and whose ports are not held
-off is always sent in full. A frame with fewer or more stream bytes than its PPS gives raises ``frame_mismatch``
-and usually ``dsi_abort`` too. A frame ended at the time limit raises ``frame_mismatch`` as well.
+off is always sent in full. A refused frame has no lines to send, so the core ends it as soon as it
+sees its frame end. A frame with fewer or more stream bytes than its PPS gives raises ``frame_mismatch``, and
+``dsi_abort`` as well when a long packet is still open at its end. A frame with extra bytes is sent in full, and
+the extra bytes are dropped. A frame ended at the time limit raises ``frame_mismatch`` as well.
 
 The link drops a frame start, and raises ``frame_start_dropped``, only when a frame handshake with the core is
 still open at the BE of the frame's first active line, or when a frame-start handshake was open while the
@@ -319,11 +323,12 @@ The delay from the link to the DSI ports is not specified. It follows the rate m
 Registers
 ---------
 
-The AHB-Lite slave has zero wait states (``hreadyout`` is 1) and always answers OKAY (``hresp`` 0). A transfer
-acts when ``hsel``, ``hready`` and ``htrans[1]`` (NONSEQ or SEQ) are high in its address phase. Byte and halfword
-writes change only their own byte lanes. Unmapped addresses read as 0 and ignore writes, and writes to RO
-registers are ignored. Read data is registered at the end of the address phase. A read of the register that the
-previous transfer wrote returns the value just written, because ``hwdata`` is forwarded.
+The AHB-Lite slave has zero wait states (``hreadyout`` is 1) and always answers OKAY (``hresp`` 0). A transfer acts
+when ``hsel``, ``hready`` and ``htrans[1]`` (NONSEQ or SEQ) are high in its address phase. Byte and halfword writes
+change only their own byte lanes. Unmapped addresses read as 0 and ignore writes, and writes to RO registers are
+ignored. Bits outside the listed fields read as 0 and ignore writes. Read data is registered at the end of the
+address phase. A read of the register that the previous transfer wrote returns the value just written, because
+``hwdata`` is forwarded.
 
 The Domain column names the clock domain in which a register acts or from which its value comes. Registers of
 the core and the link cross by handshake, with the delays given below the tables.
@@ -363,7 +368,7 @@ the core and the link cross by handshake, with the delays given below the tables
      - core, link
      - [0] ``core_up``, [1] ``link_up``: that domain is out of reset and coupled to the others. [2]
        ``frame_active``: the core has accepted a frame and not yet ended it. [3] ``pps_valid``: a PPS has been
-       accepted since the core reset
+       accepted since the core reset. A reset of another domain alone leaves bit 0 or bit 1 at 1
    * - 0x010
      - IRQ_STATUS
      - W1C
@@ -452,8 +457,11 @@ the core and the link cross by handshake, with the delays given below the tables
    * - 5
      - ``rate_buffer_error``
      - core
-     - a rate buffer overflowed, an engine ran out of bits past the rate model, or an engine found a code that the
-       codec subset does not allow (for example a history index to an entry that is not valid yet)
+     - a rate buffer was full while the chunk distributor had a word for it, an engine waited for mux words that
+       had not yet arrived (each such cycle), or an engine found a code that the codec subset does not allow (for
+       example a history index to an entry that is not valid yet). A wait counts whatever its cause, so a stream
+       slower than the rate model (transfer units below 64, missing bytes, lines slower than 1920 core cycles)
+       raises it too
    * - 6
      - ``lane_skew_error``
      - link
@@ -523,7 +531,8 @@ Every reset must last at least 15 ns, and all clocks must run while it is held.
        bits, and core events that have not reached it yet may be lost
    * - ``lnk_rst_n``
      - ignored while in reset and then until an SR has been seen on every lane. The link waits for the next frame
-       start
+       start. An SR in the first 32 ``lnk_clk`` cycles after ``lnk_rst_n`` rises may be missed, and may raise
+       ``lane_skew_error``
      - the core ends the frame in progress as soon as it sees the link down, without the drain of a frame end.
        The words in the FIFO and the engines are lost, an open long packet is completed with zeros and raises
        ``dsi_abort``, and the later lines are not sent. ``frame_mismatch`` is raised unless every word of the
@@ -532,7 +541,9 @@ Every reset must last at least 15 ns, and all clocks must run while it is held.
        IRQ_STATUS keeps its bits, and link events that have not reached it yet may be lost
    * - ``hresetn``
      - the frame in progress is received in full. The link takes ``link_enable`` as 0 as soon as it is outside a
-       frame, unless CTRL has been written again by then. Link events that have not reached IRQ_STATUS are lost
+       frame, unless CTRL has been written again by then. A frame that starts while the reset's ``CTRL`` value of 0
+       is still crossing is either ignored by the link or refused by the core and counted in ``REFUSED_COUNT``.
+       Which one is not defined. Link events that have not reached IRQ_STATUS are lost
      - the frame in progress is sent in full, and the blanking after it keeps that frame's settings. Core events
        that have not reached IRQ_STATUS are lost
      - the RW registers and IRQ_STATUS return to their reset values, and transfers are ignored while ``hresetn``

@@ -374,7 +374,7 @@ as source points on our M9 straps at a 50 um pitch for each rail.
 
 Static IR drop must stay within 3% of the supply on each rail at the slow corner, which is 18.9 mV at 0.63 V.
 The simulated power has 3.0 mW added for each 256x256, 1.5 mW for each 256x64 and 1.0 mW for each FIFO macro
-(23 mW in all). M8 and M9 are thin in this kit (about 0.4 ohm per square), so the pitch matters more than the
+(26 mW in all). M8 and M9 are thin in this kit (about 0.4 ohm per square), so the pitch matters more than the
 layer. With about 40 mW of cell power, M9 straps at 50 um would lose 13 mV in the rails alone. We plan M9 and M8
 straps at 10 um or less for each net, about 2 um wide, and split the budget as about 2 mV in rails and stacks,
 6 mV in the mesh and the rest around the macros. The straps as built are 3.2 um wide at 9.984 um for each net:
