@@ -3,7 +3,7 @@
 include flow/config.mk
 
 ifeq ($(REVISION),short)
-BUILD ?= build/$(DESIGN_NAME)_short$(if $(ECO),_$(ECO))
+BUILD ?= build/$(DESIGN_NAME)_short
 else
 BUILD ?= build/$(DESIGN_NAME)
 endif
@@ -134,26 +134,9 @@ $(BUILD)/5_2_route.def $(BUILD)/5_2_route.v: $(BUILD)/5_2_route.odb
 # Filler cells and supply connections, then the final database, DEF and netlist
 fill: $(BUILD)/6_final.odb
 
-ifndef ECO
 $(eval $(call stamp_rule,6_final,$(BUILD)/5_2_route.odb flow/common.tcl flow/fill.tcl,$(LAYOUT_SETTINGS) FILL_CELLS))
 $(BUILD)/6_final.odb: $(call stamp,6_final)
 	$(call pnr_run,flow/fill.tcl,$(LOGS)/6_final.log)
-else
-# ECO on the shortened revision's routed database (ECO=eco1). The script edits, routes and fills a copy of it,
-# at the ends that eco/ECO_hold_ends.tsv lists.
-export ECO_START = build/$(DESIGN_NAME)_short
-.PHONY: eco-start
-eco-start:
-	$(MAKE) gds REVISION=short ECO=
-
-$(call stamp,$(ECO)): eco-start
-
-$(eval $(call stamp_rule,$(ECO),$(ECO_START)/5_2_route.odb eco/$(ECO)_hold_ends.tsv $(SDC_FILE) $(SHIFT_SDC_FILE) \
-	flow/common.tcl flow/corners.tcl eco/$(ECO).tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_ROUTING_LAYER \
-	MAX_ROUTING_LAYER ROUTE_TIME_LIMIT FILL_CELLS ECO_HOLD_BUFFER ECO_SETUP_GUARD))
-$(BUILD)/6_final.odb: $(call stamp,$(ECO))
-	$(call pnr_run,eco/$(ECO).tcl,$(LOGS)/$(ECO).log)
-endif
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
@@ -190,7 +173,7 @@ clocks: $(BUILD)/$(CLOCK_STAGE).odb
 ci-flow: place
 	python3 tools/check_flow_logs.py $(LOGS)
 
-CHECK_STAGE ?= $(if $(ECO),6_final,3_4_place)
+CHECK_STAGE ?= 3_4_place
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR) scripts/check_floorplan.tcl
 
@@ -209,7 +192,7 @@ pin-check: $(BUILD)/6_final.def
 views-pin-check:
 	python3 scripts/compare_pins.py $(BASE_BUILD)/views/apure_dsc.lef $(BUILD)/views/apure_dsc.lef
 
-# Rebuild the base, the shortened revision and its ECO to GDS, then the own checks and the whole sign-off runs
+# Rebuild the base and the shortened revision to GDS, then the own checks and the whole sign-off runs
 signoff:
 	scripts/signoff.sh
 
@@ -244,13 +227,7 @@ doc/layout.png: $(BUILD)/$(PICTURE_STAGE).def flow/picture.tcl
 
 # Scan shift through every chain of a layout netlist (the placed one unless SCAN_NETLIST names another)
 SCAN_NETLIST ?= $(BUILD)/3_4_place.v
-ifdef ECO
-SCAN_CHAIN_FILE ?= $(ECO_START)/scan_lengths.txt
-$(ECO_START)/scan_lengths.txt: eco-start
-	$(MAKE) $@ REVISION=short ECO=
-else
 SCAN_CHAIN_FILE ?= $(BUILD)/scan_lengths.txt
-endif
 SCAN_CHECK_DIR ?= $(BUILD)/scan_check
 STDCELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 

@@ -1,6 +1,12 @@
 ECO 1: hold margin of the shortened revision
 ============================================
 
+ECO 1 belongs to release 1.1 (commit ``28072a2``), where ``make gds REVISION=short ECO=eco1`` builds it and
+``signoff/apure_dsc_short_eco1.toml`` judges it. The RTL has been frozen again since, and both revisions are
+laid out anew with a hold margin of their own, so the build no longer runs ECO 1. Its script, its list of ends
+and its sign-off configuration (``eco/apure_dsc_short_eco1.toml``) stay here as they ran at that commit. The
+text below describes them there.
+
 The shortened revision of release 1.0 (commit ``83e200a``) signed off with a worst hold slack of +5.1 ps, on
 ``scan_in[5]`` at SS. Flat timing at the top has read hold inside a block 4 to 6 ps worse than the block alone, so
 we keep 10 ps in the block. ECO 1 adds hold buffers to the routed database of that revision and leaves everything

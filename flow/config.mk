@@ -70,12 +70,6 @@ else
 $(error REVISION is base or short, not $(REVISION))
 endif
 
-# ECO 1 on the shortened revision (ECO=eco1)
-# Each end that eco/eco1_hold_ends.tsv lists gets a buffer on its own pin, unless the buffer would take its
-# setup slack below the guard, in ps.
-export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
-export ECO_SETUP_GUARD = 60
-
 # Power grid
 export STRAP_WIDTH = 3.2
 export STRAP_PITCH = 9.984
@@ -89,11 +83,13 @@ export PLACE_DENSITY = 0.60
 export SETUP_SLACK_MARGIN = 0
 
 # Clock trees
-# Skew is bounded for the port registers, which must stay within 30 ps of the mean arrival. The hold margin
-# covers flat timing at the top, which read hold inside a block 4 to 6 ps worse than alone.
+# Skew is bounded for the port registers, which must stay within 30 ps of the mean arrival. The block keeps
+# 10 ps of hold for flat timing at the top, which read hold inside a block 4 to 6 ps worse than alone. Repair
+# aims 6 ps higher, because sign-off's extraction read the worst hold about 5 ps below the repair's own
+# estimate on both revisions of release 1.0 (+5.6 and +5.1 ps against a margin of 10).
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 16
 
 # Global route
 # Clock trunks keep to M5 and M6, the layers that the tree was priced on. The lower layers carry the pin

@@ -1,8 +1,7 @@
 #!/bin/bash
-# Full sign-off from the committed sources: the base, the shortened revision and its ECO to GDS, the project's
-# own checks on the base and on the ECO's layout, and the sign-off command on each of the two. The ECO's frozen
-# check ties it to the shortened revision before the ECO; SIGNOFF_SHORT=1 adds that revision's own checks and
-# whole run. Each step runs even if an earlier one failed, unless it needs a layout that failed.
+# Full sign-off from the committed sources: the base and the shortened revision to GDS, the project's own checks on
+# each, and the sign-off command on each, the shortened revision first. Each step runs even if an earlier one
+# failed, unless it needs a layout that failed.
 # SIGNOFF_JOBS sets the jobs of the sign-off command, and SIGNOFF_ARGS adds options such as --release. With 8
 # jobs a whole run of one revision took under two hours and its largest process held up to 30 GB, so the runs
 # go one after the other, with nothing else on a 48 GB machine.
@@ -44,26 +43,13 @@ pin_order() {
     make pin-order "$@" && [ -z "$(git status --porcelain -- doc/pins)" ]
 }
 
-# The ECO's pins equal the shortened revision's, edge by edge and in order; the files differ in their first
-# line, which names the DEF
-same_pin_order() {
-    cmp <(tail -n +2 doc/pins/apure_dsc_short.csv) <(tail -n +2 doc/pins/apure_dsc_short_eco1.csv)
-}
-
 step reset make reset-check
 step layout_base make gds REVISION=base
 step layout_short make gds REVISION=short
-step layout_eco1 make gds REVISION=short ECO=eco1
 if [ "${result[layout_base]}" = pass ]; then
     own_checks base build/apure_dsc REVISION=base
 fi
-if [ "${result[layout_eco1]}" = pass ]; then
-    own_checks eco1 build/apure_dsc_short_eco1 REVISION=short ECO=eco1
-    step pin_order_eco1_short same_pin_order
-    step pins_eco1 make pin-check REVISION=short ECO=eco1
-    step signoff_eco1 signoff run signoff/apure_dsc_short_eco1.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
-fi
-if [ "${SIGNOFF_SHORT:-0}" = 1 ] && [ "${result[layout_short]}" = pass ]; then
+if [ "${result[layout_short]}" = pass ]; then
     own_checks short build/apure_dsc_short REVISION=short
     step pins_short make pin-check REVISION=short
     step signoff_short signoff run signoff/apure_dsc_short.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
