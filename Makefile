@@ -131,10 +131,17 @@ $(BUILD)/5_2_route.odb: $(call stamp,5_2_route)
 
 $(BUILD)/5_2_route.def $(BUILD)/5_2_route.v: $(BUILD)/5_2_route.odb
 
+# Hold buffers on the routed layout where extraction still reads hold under the aim
+$(eval $(call stamp_rule,5_3_hold,$(BUILD)/5_2_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/common.tcl flow/corners.tcl \
+	flow/route_hold.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	ROUTE_TIME_LIMIT ROUTED_HOLD_AIM ROUTED_SETUP_GUARD ROUTED_HOLD_BUFFER))
+$(BUILD)/5_3_hold.odb: $(call stamp,5_3_hold)
+	$(call pnr_run,flow/route_hold.tcl,$(LOGS)/5_3_hold.log)
+
 # Filler cells and supply connections, then the final database, DEF and netlist
 fill: $(BUILD)/6_final.odb
 
-$(eval $(call stamp_rule,6_final,$(BUILD)/5_2_route.odb flow/common.tcl flow/fill.tcl,$(LAYOUT_SETTINGS) FILL_CELLS))
+$(eval $(call stamp_rule,6_final,$(BUILD)/5_3_hold.odb flow/common.tcl flow/fill.tcl,$(LAYOUT_SETTINGS) FILL_CELLS))
 $(BUILD)/6_final.odb: $(call stamp,6_final)
 	$(call pnr_run,flow/fill.tcl,$(LOGS)/6_final.log)
 

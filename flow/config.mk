@@ -84,12 +84,10 @@ export SETUP_SLACK_MARGIN = 0
 
 # Clock trees
 # Skew is bounded for the port registers, which must stay within 30 ps of the mean arrival. The block keeps
-# 10 ps of hold for flat timing at the top, which read hold inside a block 4 to 6 ps worse than alone. Repair
-# aims 6 ps higher, because sign-off's extraction read the worst hold about 5 ps below the repair's own
-# estimate on both revisions of release 1.0 (+5.6 and +5.1 ps against a margin of 10).
+# 10 ps of hold for flat timing at the top, which read hold inside a block 4 to 6 ps worse than alone.
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
-export HOLD_SLACK_MARGIN = 16
+export HOLD_SLACK_MARGIN = 10
 
 # Global route
 # Clock trunks keep to M5 and M6, the layers that the tree was priced on. The lower layers carry the pin
@@ -102,6 +100,15 @@ export ROUTING_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.1
 # pins take no via from above, so the router enters them on M4.
 export ROUTE_TIME_LIMIT = 7200
 export VIA_BARRED_MACROS = fakeregfile_128x64
+
+# Hold on the routed layout
+# Detailed routing takes a few ps of hold from many ends that repair left at its margin (8.4 ps at worst on
+# the base of release 1.0). Each end that extraction reads under the aim, in ps, gets a buffer on its own pin,
+# unless its setup slack at SS is under the guard. A margin of 16 ps in repair instead cost 4,650 more cells
+# and still left 4.0 ps after routing the shortened revision.
+export ROUTED_HOLD_AIM = 13
+export ROUTED_SETUP_GUARD = 60
+export ROUTED_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # Fill and GDS
 # Decap cells go first, and plain fillers close the gaps. With fillers alone the block took 1.8 million of

@@ -1,7 +1,7 @@
 # Filler cells, supply connections and the final database
 source flow/common.tcl
 read_libraries
-read_db $build/5_2_route.odb
+read_db $build/5_3_hold.odb
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
