@@ -31,27 +31,34 @@ class Frame:
 
 
 def find_frames(lines):
-    """Frame starts and ends as link_rx sees them. A frame with no good PPS in its blanking is not started."""
+    """Frame starts and ends as link_rx sees them. A frame with no good PPS in its blanking is not started.
+
+    The blanking runs up to the BE of the frame's first active line, so packets in that line count too.
+    """
     events = set()
     frames = []
     candidate = None
     active = False
     current = None
     for line in lines:
-        if line.vblank:
-            if active:
-                if current is not None:
-                    current.ended = True
-                    current.end_symbol = line.start
-                current = None
-                candidate = None
-                active = False
+        if line.vblank and active:
+            if current is not None:
+                current.ended = True
+                current.end_symbol = line.start
+            current = None
+            candidate = None
+            active = False
+
+        # the last PPS packet decides, and packets with other header bytes are ignored without a flag
+        if not active:
             for body in line.sdp:
+                if body[:4] != dp_link.SDP_HEADER:
+                    continue
                 good, pps = dp_link.check_sdp(body)
-                if good:
-                    candidate = pps
-                else:
+                candidate = pps if good else None
+                if not good:
                     events.add("pps_parity_error")
+        if line.vblank:
             continue
 
         # first active line: frame start at its BE
@@ -207,11 +214,12 @@ class Engine:
         return 1
 
 
-def buffer_model(frame, ready_low=None, stop=200000):
+def buffer_model(frame, ready_low=None, first_line=None, stop=200000):
     """Cycle model of the FIFO, chunk_dist, the engines and the reorder buffers over one decoded frame.
 
     ready_low = (pixels, cycles) holds dsi0_ready low for that many core cycles once port 0 has sent that
-    many pixels of the frame.
+    many pixels of the frame. first_line = (cycle, cycle) holds each port's first line until that cycle, as its
+    wait for a blanking slot does.
     """
     fields = codec.parse_pps(frame.pps)
     chunk_size = fields["chunk_size"]
@@ -239,6 +247,8 @@ def buffer_model(frame, ready_low=None, stop=200000):
     credit = [0, 0]
     reorder_peak = [0, 0]
     port_pixels = [0, 0]
+    port_line_start = [[], []]
+    port_line_end = [[], []]
     low_start = None
 
     fifo_peak = 0
@@ -284,6 +294,8 @@ def buffer_model(frame, ready_low=None, stop=200000):
                     low_start = time
                 if time < low_start + ready_low[1]:
                     continue
+            if first_line and time < first_line[port]:
+                continue
             side = port_half[port]
             credit[port] += 8
             take = min(stored[port][side], credit[port] // 3, pixels_per_line - sent[port][side])
@@ -291,11 +303,14 @@ def buffer_model(frame, ready_low=None, stop=200000):
             sent[port][side] += take
             port_pixels[port] += take
             credit[port] = min(credit[port] - 3 * take, 8)
+            if take and side == 0 and sent[port][side] == take:
+                port_line_start[port].append(time)
             if sent[port][side] == pixels_per_line:
                 sent[port][side] = 0
                 port_half[port] ^= 1
                 if port_half[port] == 0:
                     port_line[port] += 1
+                    port_line_end[port].append(time)
 
         if read == total_words and min(port_line) >= fields["pic_height"]:
             break
@@ -314,6 +329,8 @@ def buffer_model(frame, ready_low=None, stop=200000):
         "engine_blocked": [e.blocked for e in engines],
         "line_start": [e.line_start for e in engines],
         "line_end": [e.line_end for e in engines],
+        "port_line_start": port_line_start,
+        "port_line_end": port_line_end,
         "end": time,
         "origin": origin,
     }

@@ -34,6 +34,8 @@ class Line:
     data: bytes = b""
     sdp: bytes | None = None
     length: int | None = None
+    packets: tuple = ()
+    blank: int | None = None
 
 
 @dataclass
@@ -92,11 +94,11 @@ def fill_for(data_bytes, period, blank_symbols=16):
     raise ValueError(f"{data_bytes} bytes do not fit a line of {period} link clocks")
 
 
-def sdp_packet(pps, flip_bit=None):
+def sdp_packet(pps, flip_bit=None, header=SDP_HEADER):
     """PPS secondary data packet body: header, parity bytes, padded to SDP_BYTES."""
     assert len(pps) == 128
-    body = bytearray(SDP_HEADER)
-    body.append(parity(SDP_HEADER))
+    body = bytearray(header)
+    body.append(parity(header))
     for group in range(32):
         chunk = pps[4 * group:4 * group + 4]
         body += chunk
@@ -116,7 +118,9 @@ def parity(data):
 
 
 def check_sdp(body):
-    """Returns (header_ok, pps bytes, all parity bytes good)."""
+    """Returns (whether the PPS header, the length and every parity byte are good, pps bytes)."""
+    if len(body) != SDP_BYTES:
+        return False, b""
     ok = body[:4] == SDP_HEADER and body[4] == parity(body[:4])
     pps = bytearray()
     for group in range(32):
@@ -181,33 +185,45 @@ def descramble(symbols):
 
 
 def line_symbols(framing, line):
-    """Symbols of one line, shape (line_symbols, LANES), before skew."""
+    """Symbols of one line, shape (line_symbols, LANES), before skew.
+
+    line.sdp goes at framing.sdp_start, and line.packets holds (SS symbol time, body) pairs of other packets.
+    line.blank overrides framing.blank_symbols, the symbol times up to and including BE.
+    """
     length = line.length or framing.line_symbols
     symbols = np.zeros((length, LANES), dtype=np.uint16)
     symbols[0, :] = BS
     symbols[1, :] = VBID_COMPRESSED | (VBID_VBLANK if line.vblank else 0)
 
     # Mvid and Maud stay 0
+    packets = list(line.packets)
     if line.sdp is not None:
-        if not line.vblank:
-            raise ValueError("PPS packet outside vertical blanking")
-        start = framing.sdp_start
+        packets.append((framing.sdp_start, line.sdp))
+    last_se = 3
+    for start, sdp in sorted(packets):
+        body = np.frombuffer(sdp, dtype=np.uint8).reshape(-1, LANES)
+        if start <= last_se or start + 1 + len(body) >= length:
+            raise ValueError(f"packet at symbol {start} overlaps another or the line end")
         symbols[start, :] = SS
-        body = np.frombuffer(line.sdp, dtype=np.uint8).reshape(-1, LANES)
         symbols[start + 1:start + 1 + len(body), :] = body
-        symbols[start + 1 + len(body), :] = SE
+        last_se = start + 1 + len(body)
+        symbols[last_se, :] = SE
 
-    # blanking lines move BE past the PPS packet
-    end = framing.blank_symbols - 1
+    # Vertical blanking lines move BE past their packets, and leave it out when a packet runs up to the next BS.
+    end = (line.blank or framing.blank_symbols) - 1
     if line.vblank:
-        end = max(end, framing.sdp_start + SDP_BYTES // LANES + 4)
+        end = max(end, framing.sdp_start + SDP_BYTES // LANES + 4, last_se + 3)
+        if end >= length:
+            return symbols
+    elif last_se >= end:
+        raise ValueError(f"packet ends at symbol {last_se}, not before BE at {end}")
     symbols[end, :] = BE
 
     # active region
     if line.vblank:
         return symbols
-    kind = framing.active_kind(length - framing.blank_symbols)
-    active = symbols[framing.blank_symbols:]
+    kind = framing.active_kind(length - end - 1)
+    active = symbols[end + 1:]
     active[kind == 1, :] = FS
     active[kind == 2, :] = FE
     if len(line.data) % LANES:

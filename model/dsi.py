@@ -5,6 +5,9 @@ VSYNC_START = 0x01
 HSYNC_START = 0x21
 RGB888 = 0x3E
 
+# core cycles that a frame's first line waits at most for its slot after the port has seen the frame start
+FIRST_LINE_WAIT = 1024
+
 # Hamming code of each header bit, ECC bits 0..5
 ECC_COLUMNS = [
     0x07, 0x0B, 0x0D, 0x0E, 0x13, 0x15, 0x16, 0x19,
@@ -119,6 +122,33 @@ def port_words(pictures, vc, line_period=0, front_porch=0):
             words += packet_words(short_packet(HSYNC_START, vc)) * front_porch
         words += frame_words(pixels, vc)
     return words
+
+
+def sync_schedule(last_hsync, frame_done, line_period, front_porch, frame_start, wait=FIRST_LINE_WAIT):
+    """Sync packets of one port from a frame's end to the next frame's first line, with ready high.
+
+    last_hsync and frame_done are the cycles of the frame's last Hsync Start and of its last word, and frame_start
+    the cycle in which the port sees the next frame start. Returns (cycle, data type) pairs, of which the last is
+    the first line's Hsync Start. A slot comes line_period cycles after the previous sync packet, or one idle cycle
+    after the frame's last word if that time has passed. The first line goes in the first slot after both its frame
+    start and the Vsync Start, but waits at most wait cycles for it (None for no limit). A frame that starts before
+    its Vsync Start is sent gets the Vsync Start at once and its first line right after it.
+    """
+    slot = last_hsync + line_period
+    if slot <= frame_done:
+        slot = frame_done + 2
+    packets = []
+    while True:
+        if len(packets) <= front_porch and frame_start <= slot:
+            at_once = max(frame_start, frame_done + 2)
+            packets.append((at_once, VSYNC_START))
+            packets.append((at_once + 1, HSYNC_START))
+            return packets
+        if len(packets) > front_porch and frame_start <= slot:
+            packets.append((slot if wait is None else min(slot, frame_start + wait), HSYNC_START))
+            return packets
+        packets.append((slot, VSYNC_START if len(packets) == front_porch else HSYNC_START))
+        slot += line_period
 
 
 def write_words(path, words, origin):

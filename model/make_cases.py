@@ -16,8 +16,19 @@ WIDTH = 7680
 READY_LOW_BUDGET = 100
 LONG_PACKET_WORDS = 1441
 
+# A port's Hsync Start goes this many words before the line's first pixels.
+LINE_HEAD_WORDS = 2
+
+# The model's port timing is an estimate, so a frame must start one line period or this many cycles, whichever is
+# less, after the latest Vsync Start that the model allows.
+VSYNC_LEAD_MARGIN = 1024
+
 # PPS packet bit flipped after its parity was computed
 FLIPPED_BIT = 8 * (5 + 5 * 3 + 1) + 2
+
+# header of a secondary data packet that is not a PPS, and the symbol times of a packet from SS to SE
+OTHER_SDP_HEADER = bytes([0x00, 0x20, 0x7F, 0x00])
+PACKET_SYMBOLS = dp_link.SDP_BYTES // dp_link.LANES + 2
 
 # The event table has no bit of its own for a decode error, so we expect it on rate_buffer_error.
 DECODE_ERROR_EVENT = "rate_buffer_error"
@@ -65,6 +76,9 @@ class FrameSpec:
     start_held: bool = False
     invalid_history: tuple | None = None
     decode_errors: int = 0
+    pps_symbol: int | None = None
+    next_packet: tuple | None = None
+    first_blank: int | None = None
 
     def events(self):
         """Events raised by this frame's blanking and start, and by its decode errors."""
@@ -97,6 +111,8 @@ class Case:
     hold_after: int | None = None
     dsi_line_period: int = 0
     dsi_front_porch: int = 0
+    line_pace: bool = False
+    slot_wait: bool = False
 
 
 @contextlib.contextmanager
@@ -135,6 +151,21 @@ def invalid_history_group(line):
         yield state
     finally:
         codec.encode_group = normal
+
+
+def line_packets(spec, index, framing):
+    """(SS symbol time, body) of the packets in line index of a frame, counting its blanking lines and then its
+    first active line. next_packet is (fill symbol times, body) of a packet right behind the PPS packet."""
+    if index == spec.bad_pps_line:
+        return ((framing.sdp_start, dp_link.sdp_packet(spec.pps, FLIPPED_BIT)),)
+    if not spec.send_pps or index != spec.pps_line:
+        return ()
+    start = framing.sdp_start if spec.pps_symbol is None else spec.pps_symbol
+    packets = [(start, dp_link.sdp_packet(spec.pps, spec.pps_flip_bit))]
+    if spec.next_packet is not None:
+        gap, body = spec.next_packet
+        packets.append((start + PACKET_SYMBOLS + gap, body))
+    return tuple(packets)
 
 
 def frame_chunks(spec):
@@ -181,12 +212,7 @@ def build(case):
         chunks = frame_chunks(spec)
         spec.decode_errors = decode_errors(chunks, spec.pps) if spec.invalid_history else 0
         for index in range(spec.vblank):
-            sdp = None
-            if spec.send_pps and index == spec.pps_line:
-                sdp = dp_link.sdp_packet(spec.pps, spec.pps_flip_bit)
-            if index == spec.bad_pps_line:
-                sdp = dp_link.sdp_packet(spec.pps, FLIPPED_BIT)
-            lines.append(dp_link.Line(vblank=True, sdp=sdp))
+            lines.append(dp_link.Line(vblank=True, packets=line_packets(spec, index, case.framing)))
         first = len(lines)
         for index, line_chunks in enumerate(chunks):
             data = b"".join(line_chunks)
@@ -194,7 +220,11 @@ def build(case):
             if spec.cut_bytes and index == len(chunks) - 1:
                 data = data[:-spec.cut_bytes]
                 length = case.framing.cut_length(len(data))
-            lines.append(dp_link.Line(vblank=False, data=data, length=length))
+            line = dp_link.Line(vblank=False, data=data, length=length)
+            if index == 0:
+                line.packets = line_packets(spec, spec.vblank, case.framing)
+                line.blank = spec.first_blank
+            lines.append(line)
         spans.append((first, len(lines)))
 
         # expected ports, straight from the decoder. A held frame's start is dropped at the link, and its PPS is
@@ -237,6 +267,45 @@ def vsync_lead(case, frames, models):
         start = core_cycles(following.lines[0].be_time // dp_link.SYMBOLS_PER_CLOCK)
         gaps.append(start - vsync)
     return min(gaps)
+
+
+def line_cycles_max(frame):
+    """Widest spacing of an engine's line starts in the codec's rate model, plus one cycle for the phase of the link
+    words against the core clock."""
+    fields = codec.parse_pps(frame.pps)
+    chunk_size = fields["chunk_size"]
+    height = fields["slice_height"]
+    widest = codec.LINE_CYCLES
+    for column in range(4):
+        chunks = [bytes(line.data[column * chunk_size:(column + 1) * chunk_size]) for line in frame.lines]
+        result = codec.rate_buffer(chunks, frame.pps)
+        assert result["stall_cycles"] == 0, f"slice column {column} waits for bits in the rate model"
+        starts = result["starts"]
+        for start, following in zip(starts, starts[1:]):
+            widest = max(widest, following - start - (height - 1) * codec.LINE_CYCLES)
+    return widest + 1
+
+
+def first_line_waits(case, decoded, models):
+    """Each port's wait for the first line of every frame after the first, by the slot rule with its limit and
+    without it, and the model's FIFO with each wait."""
+    rows = []
+    for frame, following, model in zip(decoded, decoded[1:], models):
+        start = core_cycles(following.lines[0].be_time // dp_link.SYMBOLS_PER_CLOCK)
+        limited, unlimited = [], []
+        for port in range(2):
+            timing = (model["port_line_start"][port][-1] - LINE_HEAD_WORDS, model["port_line_end"][port][-1],
+                      case.dsi_line_period, case.dsi_front_porch, start)
+            limited.append(dsi.sync_schedule(*timing)[-1][0])
+            unlimited.append(dsi.sync_schedule(*timing, wait=None)[-1][0])
+        held = bridge.buffer_model(following, first_line=limited)
+        assert not held["fifo_overflow"], f"{case.name}: FIFO overflow with the first line's wait limited"
+        late = bridge.buffer_model(following, first_line=unlimited)
+        assert late["fifo_overflow"], f"{case.name}: the first line's slot comes too early to fill the FIFO"
+        rows.append(("model_first_line_wait_cycles", " ".join(str(cycle - start) for cycle in limited)))
+        rows.append(("model_slot_wait_cycles", " ".join(str(cycle - start) for cycle in unlimited)))
+        rows.append(("model_fifo_peak_words_at_slot", late["fifo_peak_words"]))
+    return rows
 
 
 def largest_ready_low(frame, after_pixels):
@@ -311,8 +380,13 @@ def summary(case, words, expected, spans):
         # the next frame must start well after its Vsync Start, or the expected packets depend on timing
         assert outcomes == ["decoded"] * len(outcomes), f"{case.name}: blanking needs decoded frames only"
         lead = vsync_lead(case, decoded, models)
-        assert lead >= case.dsi_line_period, f"{case.name}: frame starts {lead} cycles after its Vsync Start"
+        assert lead >= min(case.dsi_line_period, VSYNC_LEAD_MARGIN), \
+            f"{case.name}: frame starts {lead} cycles after its Vsync Start"
         rows.append(("model_vsync_lead_cycles", lead))
+    if case.line_pace:
+        rows.append(("port_line_cycles_max", max(line_cycles_max(frame) for frame in decoded)))
+    if case.slot_wait:
+        rows += first_line_waits(case, decoded, models)
     if case.workload:
         model = models[0]
         starts = model["line_start"][0]
@@ -341,6 +415,8 @@ def cases():
     reseed_interval = 3
     blanking_lines = 6
     front_porch = 2
+    line_pps = make(slice_height=1, pic_height=1)
+    other_packet = dp_link.sdp_packet(make(slice_height=1, pic_height=1, bits_per_pixel=96), header=OTHER_SDP_HEADER)
     return [
         Case("basic", "one frame of one 2-line slice, no fill, no skew", framing,
              [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 1))]),
@@ -392,6 +468,23 @@ def cases():
         Case("slicestart", "three 2-line slices of noise in each column, lines every 486 link clocks (1920 core "
              "cycles), so that every engine starts its next slice as soon as the last one ends",
              dp_link.Framing(period=486), [FrameSpec(make(slice_height=2, pic_height=6), noise(6, 24))]),
+        Case("ppsgap", "one-line frames with two blanking lines, whose PPS packet at symbol time 8 is followed after "
+             "0 to 7 fill symbols by a packet with header bytes 00 20 7F 00 (ignored), and then after 0 to 3 fill "
+             "symbols by a second good PPS packet", framing,
+             [FrameSpec(line_pps, texture(1, 50 + gap), vblank=2, next_packet=(gap, other_packet)) for gap in range(8)]
+             + [FrameSpec(line_pps, texture(1, 58 + gap), vblank=2, next_packet=(gap, dp_link.sdp_packet(line_pps)))
+                for gap in range(4)]),
+        Case("ppslate", "one-line frames with two blanking lines, whose PPS packet ends 5 to 11 symbol times before "
+             "the first active line's BE: right before the BS with that BE at symbol time 4 to 10, 2 to 4 symbol "
+             "times before the BS with the BE at 4, and in the first active line's own fill 5 to 8 symbol times "
+             "before its BE", framing,
+             [FrameSpec(line_pps, texture(1, 70 + distance), vblank=2, pps_symbol=framing.line_symbols - PACKET_SYMBOLS,
+                        first_blank=distance) for distance in range(5, 12)]
+             + [FrameSpec(line_pps, texture(1, 80 + distance), vblank=2, first_blank=5,
+                          pps_symbol=framing.line_symbols - (distance - 4) - (PACKET_SYMBOLS - 1))
+                for distance in range(6, 9)]
+             + [FrameSpec(line_pps, texture(1, 90 + distance), vblank=2, pps_line=2,
+                          first_blank=framing.sdp_start + PACKET_SYMBOLS + distance) for distance in range(5, 9)]),
         Case("history", "a 2-line frame whose slice 1 line 1 has a history group that selects an invalid entry "
              "after two repeated pixels, with 18 entries in the list", framing,
              [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 18), invalid_history=(1, 1))],
@@ -414,6 +507,32 @@ def cases():
               FrameSpec(make(slice_height=1, pic_height=1), texture(1, 41), vblank=blanking_lines),
               FrameSpec(make(slice_height=2, pic_height=2), texture(2, 42), vblank=blanking_lines)],
              dsi_line_period=dsi_line_period(framing.period), dsi_front_porch=front_porch),
+        Case("latestart", "three one-line slices at 6 bpp with initial_dec_delay 2189, the largest accepted, and lines "
+             "every 486 link clocks (1920 core cycles) in transfer units of 64, so that each slice's first bytes "
+             "arrive while the slice before still waits to start. The engines must run back to back, so the ports' "
+             "long packets end at most port_line_cycles_max cycles apart, and no event is raised",
+             dp_link.Framing(period=486),
+             [FrameSpec(codec.largest_accepted(bits_per_pixel=96, slice_height=1, pic_height=3)[0], texture(3, 90))],
+             line_pace=True),
+        Case("ringread", "five 8-line slices of the ramp test picture at 8 bpp with the recommended PPS, lines every "
+             "486 link clocks (1920 core cycles) in transfer units of 64. Over the frame each engine reads mux words "
+             "from every part of its rate buffer, the words in the line buffer included, while chunk writes and "
+             "line buffer accesses share that port. The rate model never waits for bits, so no event is raised",
+             dp_link.Framing(period=486),
+             [FrameSpec(make(bits_per_pixel=128, slice_height=8, pic_height=40), codec.test_pictures(40)["ramp"])],
+             line_pace=True),
+        Case("longslot", "a 2-line frame, then 10 blanking lines and a frame of one 4-line slice at 8 bpp, with DSI "
+             "line slots every 6000 core cycles and a front porch of 1 line. The first frame's initial_dec_delay of "
+             "1200 places the second frame's start right after the blanking Hsync Start that follows the Vsync "
+             "Start, so the first line's slot is about 4800 cycles away on port 0 and 5600 on port 1 "
+             "(model_slot_wait_cycles), and the model's FIFO overflows if it waits for it. The first line must go "
+             "within 1024 cycles (FIRST_LINE_WAIT) of the port seeing the frame start, every long packet must be "
+             "exact and no event is raised. The bench counts from the BS of the first active line and allows 128 "
+             "more cycles for the link and the crossing. The number of blanking Hsync Starts before the first line "
+             "is left free", dp_link.Framing(period=486),
+             [FrameSpec(make(slice_height=2, pic_height=2, initial_dec_delay=1200), texture(2, 91)),
+              FrameSpec(make(bits_per_pixel=128, slice_height=4, pic_height=4), texture(4, 92), vblank=10)],
+             dsi_line_period=6000, dsi_front_porch=1, slot_wait=True),
     ]
 
 

@@ -10,6 +10,8 @@ module apure_dsc_tb;
   localparam int EVENT_CHECK_WORDS = 100;
   localparam int HOLD_AFTER_START_WORDS = 100;
   localparam int SLOT_AT_ONCE_CYCLES = 4;
+  localparam int FIRST_LINE_WAIT = 1024;
+  localparam int FRAME_START_CYCLES = 128;
   localparam int EVENT_SETTLE_CYCLES = 40;
 
   localparam logic [8:0] SYMBOL_BS = 9'h1BC;
@@ -479,7 +481,9 @@ module apure_dsc_tb;
   int frame_word[2];
   realtime line_start_time[2][$];
   int line_start_frame[2][$];
+  realtime line_end_time[2][$];
   realtime hsync_time[2];
+  int line_cycles_max = 0;
 
   // blanking lines between frames, when the case sets DSI_TIMING
   typedef enum int {PORT_IDLE, PORT_LINES, PORT_BLANKING} port_phase_t;
@@ -500,6 +504,10 @@ module apure_dsc_tb;
   int vsyncs_early[2];
   int hsyncs_unlisted[2];
   int tail_packets[2];
+  bit sync_early[2];
+  bit held_hsync_early[2];
+  bit held_hsync_waited[2];
+  realtime held_hsync_time[2];
 
   // +ready_random_port=P keeps the other port's ready high
   bit ready_random = 1'b0;
@@ -559,6 +567,7 @@ module apure_dsc_tb;
       frame_word[p] = 0;
       line_start_time[p].delete();
       line_start_frame[p].delete();
+      line_end_time[p].delete();
       port_phase[p] = PORT_IDLE;
       blanking_packets[p] = 0;
       slots_on_time[p] = 0;
@@ -568,6 +577,7 @@ module apure_dsc_tb;
       tail_packets[p] = 0;
       after_vsync[p] = 1'b0;
       line_hsync_held[p] = 1'b0;
+      sync_early[p] = 1'b0;
       vsync_at_once[p] = 1'b0;
       low_cycles[p] = 0;
       hold_low[p] = 1'b0;
@@ -595,6 +605,7 @@ module apure_dsc_tb;
     longint slot;
     bit vsync;
     vsync = is_vsync(word);
+    sync_early[p] = 1'b0;
     if (port_phase[p] == PORT_IDLE && vsync)
       vsync_at_once[p] = 1'b1;
     if (port_phase[p] == PORT_BLANKING) begin
@@ -611,6 +622,10 @@ module apure_dsc_tb;
         vsyncs_early[p]++;
         $display("BENCH NOTE dsi%0d Vsync Start at once for a frame that started, %0d cycles before its slot", p,
                  slot - core_cycle);
+      end else if (!vsync && vsync_sent[p] && core_cycle < slot && frame_index[p] < frame_link.size() &&
+                   link_frame_begun(frame_link[frame_index[p]])) begin
+        // a first line that waited out FIRST_LINE_WAIT, judged once the next packet shows it
+        sync_early[p] = 1'b1;
       end else if (waited && core_cycle < slot) begin
         fail($sformatf("dsi%0d %s Start %0d cycles after the previous sync packet, expected %0d or later", p,
                        vsync ? "Vsync" : "Hsync", core_cycle - last_sync_cycle[p], slot - last_sync_cycle[p]));
@@ -656,7 +671,46 @@ module apure_dsc_tb;
                frame_index[p], $realtime - link_word_time(link_active_end[f]), f);
   endfunction
 
-  function automatic void compare_word(int p, dsi_word_t word, bit packet_start);
+  // cycles since the BS of the first active line of the port's next frame
+  function automatic int cycles_after_start(int p, realtime moment);
+    return $rtoi((moment - link_word_time(link_active_start[frame_link[frame_index[p]]])) / core_period);
+  endfunction
+
+  // A held Hsync Start that another one followed was a blanking packet. It
+  // must have gone in its slot, and not in a slot after its frame had started.
+  function automatic void check_blanking_hsync(int p);
+    int after_start;
+    after_start = cycles_after_start(p, held_hsync_time[p]);
+    if (held_hsync_early[p])
+      fail($sformatf("dsi%0d blanking Hsync Start before its slot, %0d cycles after the frame's start on the link", p,
+                     after_start));
+    else if (!held_hsync_waited[p] && after_start > FRAME_START_CYCLES)
+      fail($sformatf("dsi%0d blanking Hsync Start %0d cycles after the frame's start on the link, in the first line's slot",
+                     p, after_start));
+  endfunction
+
+  // The first line after blanking lines goes in its slot, but waits at most
+  // FIRST_LINE_WAIT cycles after the port has seen its frame start, and then
+  // goes at once. The port sees the start after the BS of the frame's first
+  // active line, within FRAME_START_CYCLES, which the interface leaves open.
+  function automatic void check_first_line(int p);
+    int after_start;
+    string placed;
+    after_start = cycles_after_start(p, held_hsync_time[p]);
+    placed = vsync_at_once[p] ? "after a Vsync Start at once" : held_hsync_early[p] ? "before its slot" : "in its slot";
+    $display("BENCH NOTE dsi%0d first line of expected frame %0d: Hsync Start %0d cycles after the frame's start, %s", p,
+             frame_index[p], after_start, placed);
+    if (vsync_at_once[p])
+      return;
+    if (held_hsync_early[p] && after_start < FIRST_LINE_WAIT)
+      fail($sformatf("dsi%0d first line's Hsync Start before its slot, %0d cycles after the frame's start, expected %0d or more",
+                     p, after_start, FIRST_LINE_WAIT));
+    if (!held_hsync_waited[p] && after_start > FIRST_LINE_WAIT + FRAME_START_CYCLES)
+      fail($sformatf("dsi%0d first line's Hsync Start %0d cycles after the frame's start, expected at most %0d", p,
+                     after_start, FIRST_LINE_WAIT + FRAME_START_CYCLES));
+  endfunction
+
+  function automatic void compare_word(int p, dsi_word_t word, bit packet_start, bit waited);
     dsi_word_t want;
     logic [63:0] mask;
     bit blanking_case;
@@ -689,9 +743,14 @@ module apure_dsc_tb;
         fail($sformatf("dsi%0d blanking Hsync Start after a Vsync Start sent at once", p));
         port_failed[p] = 1'b1;
       end
-      if (line_hsync_held[p])
+      if (line_hsync_held[p]) begin
         hsyncs_unlisted[p]++;
+        check_blanking_hsync(p);
+      end
       line_hsync_held[p] = 1'b1;
+      held_hsync_early[p] = sync_early[p];
+      held_hsync_waited[p] = waited;
+      held_hsync_time[p] = $realtime;
       return;
     end
     if (after_vsync[p]) begin
@@ -700,6 +759,7 @@ module apure_dsc_tb;
         line_hsync_held[p] = 1'b0;
         position[p]++;
         want = expected[p][position[p]];
+        check_first_line(p);
       end
     end
 
@@ -758,6 +818,8 @@ module apure_dsc_tb;
         line_in_frame[p]++;
       end
     end
+    if (word.last && packet_word[p] > 0)
+      line_end_time[p].push_back($realtime);
     frame_word[p]++;
     if (window_cycles > 0 && p == window_port && frame_word[p] == window_after && window_frame[p] != frames_seen[p]) begin
       low_cycles[p] = window_cycles;
@@ -766,7 +828,7 @@ module apure_dsc_tb;
                window_after, frames_seen[p] - 1);
     end
     packet_word[p] = word.last ? 0 : packet_word[p] + 1;
-    compare_word(p, word, packet_start);
+    compare_word(p, word, packet_start, waited);
   endfunction
 
   function automatic bit next_ready(int p);
@@ -1102,6 +1164,43 @@ module apure_dsc_tb;
                skip, starts.size() - 1, (starts.size() - 1 - skip) * 3840.0 / (starts[starts.size() - 1] - starts[skip]));
     end
     $display("FIGURE gpix_per_s %0.4f", total);
+  endtask
+
+  // Engines that keep up finish each line of a frame one line time after the
+  // last, and a port that is never held off ends its long packets at that
+  // pace. A line's Hsync Start can go before its pixels, so the check uses the
+  // long packets' last words.
+  task automatic check_line_spacing();
+    int cycles;
+    int widest;
+    int narrowest;
+    int steps;
+    int line;
+    for (int p = 0; p < 2; p++) begin
+      widest = 0;
+      narrowest = 1 << 30;
+      steps = 0;
+      line = 0;
+      for (int i = 1; i < line_end_time[p].size(); i++) begin
+        line++;
+        if (line_start_frame[p][i] != line_start_frame[p][i - 1]) begin
+          line = 0;
+          continue;
+        end
+        cycles = $rtoi((line_end_time[p][i] - line_end_time[p][i - 1]) / core_period + 0.5);
+        if (cycles > line_cycles_max && widest <= line_cycles_max)
+          fail($sformatf("dsi%0d line %0d of frame %0d ended %0d cycles after the line before, expected at most %0d",
+                         p, line, line_start_frame[p][i], cycles, line_cycles_max));
+        widest = cycles > widest ? cycles : widest;
+        narrowest = cycles < narrowest ? cycles : narrowest;
+        steps++;
+      end
+      if (steps == 0)
+        fail($sformatf("dsi%0d has no two long packets in one frame to compare", p));
+      else
+        $display("BENCH NOTE dsi%0d long packets end %0d to %0d cycles apart over %0d lines", p, narrowest, widest,
+                 steps);
+    end
   endtask
 
   // mid-point of a link frame's active lines
@@ -1686,6 +1785,7 @@ module apure_dsc_tb;
     window_cycles = 0;
     dsi_line_period = 0;
     dsi_front_porch = 0;
+    line_cycles_max = 0;
     start = 0;
     for (int i = 0; i <= item.len(); i++) begin
       if (i == item.len() || item[i] == ":") begin
@@ -1708,6 +1808,7 @@ module apure_dsc_tb;
         part_index++;
         dsi_line_period = case_int("dsi_line_period", dsi_line_period);
         dsi_front_porch = case_int("dsi_front_porch", dsi_front_porch);
+        line_cycles_max = case_int("port_line_cycles_max", line_cycles_max);
         if (case_keys.exists("ready_low_after_dsi0_words") && window_cycles == 0) begin
           window_port = 0;
           window_after = case_int("ready_low_after_dsi0_words", 0);
@@ -1790,6 +1891,8 @@ module apure_dsc_tb;
       "events": want_events = 32'h0;  // every frame's events are cleared by now
       default: ;
     endcase
+    if (line_cycles_max > 0)
+      check_line_spacing();
     check_end_registers(want_events, allowed_events, disturbed < 0);
     if (test_name == "workload")
       report_throughput();
