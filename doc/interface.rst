@@ -275,10 +275,18 @@ Vsync Start sent at once belongs to the new frame and carries its ``vc``. After 
 sending blanking packets. A port sees a frame start at most 100 core cycles after the BE of the frame's first
 active line reaches ``lnk_sym``.
 
+A frame's first line waits for its line slot at most 1024 core cycles after the port has seen the frame start. If
+its slot has not come by then, the first line's Hsync Start goes next, as soon as the port is idle and ``ready``
+allows, and the line slots after the frame count from the Hsync Starts as usual. Because the link cannot be held
+off, the bound is set so that the pixels made during the wait and the ready-low budget under Back-pressure fit in
+the port's reorder buffer.
+
 For example, with ``line_period`` 1975, ``front_porch`` 2 and ``ready`` high, take a frame whose last Hsync Start
 was transferred in cycle 0 and whose last long packet ends with a word in cycle 2498. The port sends Hsync Starts
-in cycles 2500 and 4475 and the Vsync Start in cycle 6450. If the next frame starts in cycle 9000, an Hsync Start
-follows in cycle 8425, and the first line's Hsync Start goes in the slot of cycle 10,400.
+in cycles 2500 and 4475 and the Vsync Start in cycle 6450. If the next frame starts in cycle 9500, an Hsync Start
+goes in cycle 8425, and the first line's Hsync Start goes in the slot of cycle 10,400. If the frame starts in
+cycle 9000 instead, that slot would come after the 1024 cycles of the wait, so the first line's Hsync Start goes in
+cycle 10,024.
 
 Back-pressure
 ~~~~~~~~~~~~~

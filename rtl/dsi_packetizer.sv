@@ -6,7 +6,8 @@
 // other one is being sent. The reader walks slot 0's list for 192 words, then
 // slot 1's, and a byte gearbox turns the 30-byte words, the packet headers and the
 // checksum into 64-bit output words behind a skid buffer. Between frames, with
-// a nonzero line period, one sync packet goes out in each line slot.
+// a nonzero line period, one sync packet goes out in each line slot, and a new
+// frame's first line waits for its slot no longer than FIRST_LINE_WAIT cycles.
 module dsi_packetizer (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,6 +46,12 @@ module dsi_packetizer (
 
   // cycles from a slot's decision to its transfer at the port, with ready high
   localparam logic [15:0] LINE_SLOT_LEAD = 16'd6;
+
+  // The link has no back-pressure, so a first line held for a long line period
+  // would fill the reorder buffer and then the rate buffers and the FIFO. Two
+  // engines make at most 2248 pixels in this wait plus the ready-low budget,
+  // short of the 2560 that the reorder buffer holds.
+  localparam logic [10:0] FIRST_LINE_WAIT = 11'd1024;
 
   // frame settings
 
@@ -361,6 +368,9 @@ module dsi_packetizer (
   logic [15:0]  line_slot_reload;
   logic [15:0]  line_slot_wait;
   logic         line_slot_due;
+  logic [10:0]  first_line_wait;
+  logic         first_line_due;
+  logic         slot_due;
 
   dsi_ecc u_vsync_ecc (
     .header ({16'd0, frame_vc, DT_VSYNC_START}),
@@ -422,10 +432,30 @@ module dsi_packetizer (
       end
     end
 
+  // first line timer
+  //
+  // The slot timer starts from sync_sent, a cycle after the transfer, and this
+  // one from the frame start itself, so its load is one more. With the port
+  // idle and ready high, the first line's Hsync Start is then transferred
+  // exactly FIRST_LINE_WAIT cycles after the frame start.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      first_line_wait <= '0;
+      first_line_due <= 1'b0;
+    end else if (frame_start) begin
+      first_line_wait <= FIRST_LINE_WAIT - 11'(LINE_SLOT_LEAD) + 11'd1;
+      first_line_due <= 1'b0;
+    end else begin
+      first_line_due <= first_line_wait == '0;
+      if (first_line_wait != '0)
+        first_line_wait <= first_line_wait - 11'd1;
+    end
+
   // A frame that starts before its Vsync Start has gone takes the VSYNC state
   // at once, as without blanking.
   assign start_waiting = start_pending && !frame_end;
-  assign line_slot_open = state == IDLE && blanking && line_slot_due && !item_valid && syncs_queued == '0
+  assign slot_due = line_slot_due || (first_line_due && start_waiting);
+  assign line_slot_open = state == IDLE && blanking && slot_due && !item_valid && syncs_queued == '0
                           && !(start_waiting && !vsync_sent);
   assign line_slot_vsync = !vsync_sent && porch_left == '0;
 

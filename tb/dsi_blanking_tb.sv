@@ -1,9 +1,10 @@
-// Packetizer blanking line slots over six frames of different DSI timing
+// Packetizer blanking line slots over seven frames of different DSI timing
 `timescale 1ns/1ps
 module dsi_blanking_tb;
 
   localparam int LINES = 2;
-  localparam int FRAMES = 6;
+  localparam int FRAMES = 7;
+  localparam int FIRST_LINE_WAIT = 1024;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -100,11 +101,14 @@ module dsi_blanking_tb;
 
   // frames
 
+  int frame_start_cycle [$];
+
   task automatic run_frame(input int period, input int porch);
     @(negedge clk);
     line_period = 16'(period);
     front_porch = 8'(porch);
     frame_start = 1'b1;
+    frame_start_cycle.push_back(cycle);
     @(negedge clk);
     frame_start = 1'b0;
     repeat (2) @(negedge clk);
@@ -115,9 +119,15 @@ module dsi_blanking_tb;
     frame_end = 1'b0;
   endtask
 
-  task automatic wait_for_packets(input int count);
-    while (kinds.size() < count)
+  task automatic wait_for_vsyncs(input int count);
+    int seen = 0;
+    while (seen < count) begin
       @(negedge clk);
+      seen = 0;
+      foreach (kinds[i])
+        if (kinds[i] == "V")
+          seen++;
+    end
   endtask
 
   // gap checks
@@ -176,17 +186,22 @@ module dsi_blanking_tb;
         errors++;
       end
 
-      // later slots, the first line's included
-      for (int i = last_long + 2; i <= first_line; i++)
-        if (starts[i] != starts[i - 1] + slot + spacing_error
+      // Later slots, the first line's included. The first line goes FIRST_LINE_WAIT
+      // cycles after its frame start if its slot would come later.
+      for (int i = last_long + 2; i <= first_line; i++) begin
+        automatic int due = starts[i - 1] + slot;
+        if (i == first_line && frame_start_cycle[frame] + FIRST_LINE_WAIT < due)
+          due = frame_start_cycle[frame] + FIRST_LINE_WAIT;
+        if (starts[i] != due + spacing_error
             && !(stall_from >= 0 && starts[i] >= stall_from && starts[i - 1] < stall_from + stall_cycles)) begin
           $error("slot before frame %0d at cycle %0d, %0d after the previous, expected %0d", frame,
-                 starts[i], starts[i] - starts[i - 1], slot + spacing_error);
+                 starts[i], starts[i] - starts[i - 1], due + spacing_error - starts[i - 1]);
           errors++;
         end
+      end
     end
-    $display("gap before frame %0d: %s, from cycle %0d to %0d", frame, pattern, ends[last_long],
-             starts[first_line]);
+    $display("gap before frame %0d: %s, from cycle %0d to %0d, first line %0d cycles after the frame start", frame,
+             pattern, ends[last_long], starts[first_line], starts[first_line] - frame_start_cycle[frame]);
   endtask
 
   initial begin
@@ -199,10 +214,16 @@ module dsi_blanking_tb;
     run_frame(0, 0);
     run_frame(0, 0);
 
-    // blanking of two porch lines, next frame well after its Vsync Start
+    // blanking of two porch lines, next frame well after its Vsync Start and
+    // about 2000 cycles before the slot, so that its first line's wait ends early
     run_frame(3000, 2);
-    wait_for_packets(2 * (1 + 2 * LINES) + 2 * LINES + 4);
+    wait_for_vsyncs(4);
     repeat (4000) @(negedge clk);
+
+    // the same blanking, next frame about 500 cycles before the slot
+    run_frame(3000, 2);
+    wait_for_vsyncs(5);
+    repeat (5500) @(negedge clk);
 
     // porch too long, next frame starts before its Vsync Start
     run_frame(3000, 200);
@@ -233,10 +254,23 @@ module dsi_blanking_tb;
         1: check_gap(f, last_long, frame_first[f], 0, 0, 1'b0);
         2: check_gap(f, last_long, frame_first[f], 0, 0, 1'b0);
         3: check_gap(f, last_long, frame_first[f], 3000, 2, 1'b1);
-        4: check_gap(f, last_long, frame_first[f], 3000, 200, 1'b0);
-        5: check_gap(f, last_long, frame_first[f], 6, 3, 1'b1);
+        4: check_gap(f, last_long, frame_first[f], 3000, 2, 1'b1);
+        5: check_gap(f, last_long, frame_first[f], 3000, 200, 1'b0);
+        6: check_gap(f, last_long, frame_first[f], 6, 3, 1'b1);
         default: ;
       endcase
+    end
+
+    // one first line after the full wait, one on its slot within it
+    if (starts[frame_first[3]] - frame_start_cycle[3] != FIRST_LINE_WAIT + spacing_error) begin
+      $error("frame 3 first line %0d cycles after its frame start, expected %0d",
+             starts[frame_first[3]] - frame_start_cycle[3], FIRST_LINE_WAIT + spacing_error);
+      errors++;
+    end
+    if (starts[frame_first[4]] - frame_start_cycle[4] >= FIRST_LINE_WAIT) begin
+      $error("frame 4 first line %0d cycles after its frame start, expected its slot within %0d",
+             starts[frame_first[4]] - frame_start_cycle[4], FIRST_LINE_WAIT);
+      errors++;
     end
 
     // blanking after the last frame, all Hsync Start at the shortest slot
