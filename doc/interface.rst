@@ -201,9 +201,10 @@ byte wrong, or whose SE does not come right after its 42nd symbol time, is disca
 parity bytes and length. The 128 PPS bytes follow the DSC PPS layout given in the codec document.
 
 A frame starts only if a PPS packet passed its parity check in the vertical blanking before it (up to the BE of
-the frame's first active line). When the blanking holds more than one PPS packet the last one decides, so a
-failing packet after a good one leaves the frame without a PPS. A frame that has no good PPS in its blanking is
-not decoded: its data is dropped at the link, and no event is raised for it.
+the frame's first active line). A packet counts even when its SE comes right before that BE, and packets may
+follow one another with no fill between them. When the blanking holds more than one PPS packet the last one
+decides, so a failing packet after a good one leaves the frame without a PPS. A frame that has no good PPS in its
+blanking is not decoded: its data is dropped at the link, and no event is raised for it.
 
 PPS acceptance
 ~~~~~~~~~~~~~~
@@ -315,14 +316,15 @@ sees its frame end. A frame with fewer or more stream bytes than its PPS gives r
 ``dsi_abort`` as well when a long packet is still open at its end. A frame with extra bytes is sent in full, and
 the extra bytes are dropped. A frame ended at the time limit raises ``frame_mismatch`` as well.
 
-The link drops a frame start, and raises ``frame_start_dropped``, only when a frame handshake with the core is
-still open at the BE of the frame's first active line, or when a frame-start handshake was open while the
-frame's PPS packet arrived. The frame-end handshake closes at most 16,600 core cycles (20.75 us) after the link
-sees the vertical blanking start, so a frame start that comes 17,000 core cycles or more after it is always
-taken, which the product's vertical blanking of over 600 line times always allows. When the drain ends early,
-because every line has been sent, an earlier start is taken too. A start dropped at the link is not a refusal,
-so it neither raises ``pps_refused`` nor counts in ``REFUSED_COUNT``. The core has a check of its own for a
-start that reaches it while a frame is still open. Such a start would end that frame (counted in
+The link decides a frame start two ``lnk_clk`` cycles after it sees the BE of the frame's first active line, so
+that a PPS packet right before that BE has been checked. It drops the start, and raises ``frame_start_dropped``,
+only when a frame handshake with the core is still open at that decision, or when a frame-start handshake was
+open while the frame's PPS packet arrived. The frame-end handshake closes at most 16,600 core cycles (20.75 us)
+after the link sees the vertical blanking start, so a frame start that comes 17,000 core cycles or more after it
+is always taken, which the product's vertical blanking of over 600 line times always allows. When the drain ends
+early, because every line has been sent, an earlier start is taken too. A start dropped at the link is not a
+refusal, so it neither raises ``pps_refused`` nor counts in ``REFUSED_COUNT``. The core has a check of its own for
+a start that reaches it while a frame is still open. Such a start would end that frame (counted in
 ``FRAME_COUNT``), count in ``REFUSED_COUNT`` and raise ``frame_start_dropped``, but the link's handshake order
 keeps it from happening.
 

@@ -7,7 +7,10 @@
 // bytes up to the line's budget of slices_per_line * chunk_size, and packs
 // them into 128-bit words for the stream FIFO. A separate path checks the PPS
 // packet's parity and holds it in a clock-gated register bank for the frame
-// start handshake.
+// start handshake. The start is decided two clocks after the first active
+// line's BE, when the checks of a packet that ended right before it are in,
+// and the packer runs far enough behind the parser to drop the line's first
+// bytes if the start is turned down.
 module link_rx #(
   parameter int LOST_CYCLES_LOG2 = 13
 ) (
@@ -51,6 +54,7 @@ module link_rx #(
   localparam logic [31:0] PPS_HEADER = 32'h007F_1000;
   localparam int SDP_SYMBOLS = 42;
   localparam int SDP_WORDS = 11;
+  localparam int START_WAIT_CYCLES = 2;
   localparam int FE_DRAIN_CYCLES = 4;
 
   typedef enum logic [2:0] {
@@ -278,7 +282,8 @@ module link_rx #(
   logic        active_seen;
   logic        frame_run;
   logic [5:0]  sdp_count;
-  logic        sdp_done;
+  logic [1:0]  start_wait;
+  logic        start_ended;
   logic [15:0] line_left;
   logic [15:0] frame_chunk;
   logic        pps_pass;
@@ -294,7 +299,8 @@ module link_rx #(
   logic        next_active_seen;
   logic        next_frame_run;
   logic [5:0]  next_sdp_count;
-  logic        next_sdp_done;
+  logic [1:0]  next_start_wait;
+  logic        next_start_ended;
   logic [15:0] next_frame_chunk;
   logic [15:0] left_base;
   logic [2:0]  left_small;
@@ -305,7 +311,9 @@ module link_rx #(
   logic        frame_end;
   logic        frame_start;
   logic        start_dropped;
+  logic        start_cancel;
   logic        ss_seen;
+  logic        sdp_good;
   logic [1:0]  ss_slot;
   logic        lane_mismatch;
 
@@ -319,7 +327,8 @@ module link_rx #(
     next_active_seen = active_seen;
     next_frame_run = frame_run;
     next_sdp_count = sdp_count;
-    next_sdp_done = sdp_done;
+    next_start_wait = start_wait;
+    next_start_ended = start_ended;
     next_frame_chunk = frame_chunk;
     left_base = line_left;
     left_small = |line_left[15:2] ? 3'd4 : {1'b0, line_left[1:0]};
@@ -330,13 +339,17 @@ module link_rx #(
     frame_end = 1'b0;
     frame_start = 1'b0;
     start_dropped = 1'b0;
+    start_cancel = 1'b0;
     ss_seen = 1'b0;
+    sdp_good = 1'b0;
     ss_slot = 2'd0;
     lane_mismatch = 1'b0;
 
     // lost stream
     if (aligned_lost) begin
       frame_end = next_frame_run;
+      if (next_start_wait != 2'd0)
+        next_start_ended = 1'b1;
       next_frame_run = 1'b0;
       next_active_seen = 1'b0;
       next_first_line = 1'b0;
@@ -373,6 +386,8 @@ module link_rx #(
               if (next_active_seen) begin
                 vblank_start = 1'b1;
                 frame_end = next_frame_run;
+                if (next_start_wait != 2'd0)
+                  next_start_ended = 1'b1;
                 next_frame_run = 1'b0;
                 next_active_seen = 1'b0;
               end
@@ -390,28 +405,21 @@ module link_rx #(
             if (aligned[s][0] == CODE_SS) begin
               state = PARSE_SDP;
               next_sdp_count = 6'd0;
-              next_sdp_done = 1'b0;
               ss_seen = 1'b1;
               ss_slot = 2'(s);
             end else if (aligned[s][0] == CODE_BE) begin
               state = PARSE_DATA;
 
-              // frame start
+              // The frame's bytes are kept from here on, and the start is
+              // decided once a PPS packet just before this BE is checked.
               if (next_line_active && next_first_line) begin
                 next_first_line = 1'b0;
-                if (link_enable && core_cross_rst_n && pps_pass) begin
-                  if (handshake_idle && pps_held) begin
-                    frame_start = 1'b1;
-                    next_frame_run = 1'b1;
-                    next_frame_chunk = pps_chunk;
-                  end else begin
-                    start_dropped = 1'b1;
-                  end
-                end
+                next_start_wait = 2'(START_WAIT_CYCLES);
+                next_frame_chunk = pps_chunk;
               end
 
               // line byte budget
-              if (next_line_active && next_frame_run) begin
+              if (next_line_active && (next_frame_run || next_start_wait != 2'd0)) begin
                 left_base = next_frame_chunk;
                 left_small = |next_frame_chunk[15:2] ? 3'd4 : {1'b0, next_frame_chunk[1:0]};
                 left_used = 3'd0;
@@ -421,7 +429,7 @@ module link_rx #(
           PARSE_SDP:
             if (aligned[s][0] == CODE_SE) begin
               state = PARSE_BLANK;
-              next_sdp_done = next_sdp_count == 6'(SDP_SYMBOLS);
+              sdp_good = next_sdp_count == 6'(SDP_SYMBOLS);
             end else if (aligned[s][0][8]) begin
               state = PARSE_BLANK;
             end else if (next_sdp_count != 6'd63) begin
@@ -431,7 +439,8 @@ module link_rx #(
           PARSE_DATA:
             if (aligned[s][0] == CODE_FS) begin
               state = PARSE_FILL;
-            end else if (!aligned[s][0][8] && next_line_active && next_frame_run && left_small != 3'd0) begin
+            end else if (!aligned[s][0][8] && next_line_active && (next_frame_run || next_start_wait != 2'd0) &&
+                         left_small != 3'd0) begin
               keep[s] = 1'b1;
               left_small = left_small - 3'd1;
               left_used = left_used + 3'd1;
@@ -445,6 +454,26 @@ module link_rx #(
         endcase
       end
     end
+
+    // Frame start decision. A frame whose vertical blanking or lost stream
+    // came while the decision was pending starts and ends here.
+    if (start_wait == 2'd1) begin
+      if (link_enable && core_cross_rst_n && pps_pass && handshake_idle && pps_held) begin
+        frame_start = 1'b1;
+        if (next_start_ended)
+          frame_end = 1'b1;
+        else
+          next_frame_run = 1'b1;
+      end else begin
+        start_cancel = 1'b1;
+        start_dropped = link_enable && core_cross_rst_n && pps_pass;
+      end
+      if (next_start_wait == 2'd1)
+        next_start_wait = 2'd0;
+      next_start_ended = 1'b0;
+    end else if (start_wait != 2'd0) begin
+      next_start_wait = start_wait - 2'd1;
+    end
   end
 
   always_ff @(posedge clk)
@@ -454,7 +483,6 @@ module link_rx #(
       first_line <= 1'b0;
       active_seen <= 1'b0;
       sdp_count <= 6'd0;
-      sdp_done <= 1'b0;
       line_left <= 16'd0;
     end else begin
       parse_state <= state;
@@ -462,16 +490,19 @@ module link_rx #(
       first_line <= next_first_line;
       active_seen <= next_active_seen;
       sdp_count <= next_sdp_count;
-      sdp_done <= next_sdp_done;
       line_left <= left_base - 16'(left_used);
     end
 
   always_ff @(posedge clk)
     if (!rst_n || !core_cross_rst_n) begin
       frame_run <= 1'b0;
+      start_wait <= 2'd0;
+      start_ended <= 1'b0;
       frame_chunk <= 16'd0;
     end else begin
       frame_run <= next_frame_run;
+      start_wait <= next_start_wait;
+      start_ended <= next_start_ended;
       frame_chunk <= next_frame_chunk;
     end
 
@@ -490,34 +521,53 @@ module link_rx #(
   always_ff @(posedge clk)
     if (!rst_n)
       link_enable <= 1'b0;
-    else if (!active_seen && !frame_run)
+    else if (!active_seen && !frame_run && start_wait == 2'd0)
       link_enable <= link_enable_pending;
 
-  // parsed stage
+  // parsed stages
+
+  // Kept bytes reach the packer three clocks after the parser. A start turned
+  // down clears them on the way, and a start taken raises fs_req two clocks
+  // ahead of the frame's first word.
+  logic [127:0] aligned_data;
   logic [127:0] stage_data;
-  logic [127:0] stage_prev_data;
+  logic [127:0] wait_data;
+  logic [127:0] pack_data;
   logic [3:0]   stage_keep;
-  logic         stage_start;
+  logic [3:0]   wait_keep;
+  logic [3:0]   pack_keep;
+  logic         pack_start;
   logic         stage_ss;
   logic [1:0]   stage_ss_slot;
+  logic         stage_sdp_good;
 
-  always_ff @(posedge clk) begin
+  always_comb
     for (int s = 0; s < 4; s++)
       for (int l = 0; l < 4; l++)
-        stage_data[32*s + 8*l +: 8] <= aligned[s][l][7:0];
-    stage_prev_data <= stage_data;
+        aligned_data[32*s + 8*l +: 8] = aligned[s][l][7:0];
+
+  always_ff @(posedge clk) begin
+    stage_data <= aligned_data;
+    wait_data <= stage_data;
+    pack_data <= wait_data;
     stage_ss_slot <= ss_slot;
   end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       stage_keep <= 4'd0;
-      stage_start <= 1'b0;
+      wait_keep <= 4'd0;
+      pack_keep <= 4'd0;
+      pack_start <= 1'b0;
       stage_ss <= 1'b0;
+      stage_sdp_good <= 1'b0;
     end else begin
-      stage_keep <= keep;
-      stage_start <= frame_start;
+      stage_keep <= start_cancel ? 4'd0 : keep;
+      wait_keep <= start_cancel ? 4'd0 : stage_keep;
+      pack_keep <= start_cancel ? 4'd0 : wait_keep;
+      pack_start <= frame_start;
       stage_ss <= ss_seen && link_enable;
+      stage_sdp_good <= sdp_good;
     end
 
   // word packing
@@ -534,19 +584,19 @@ module link_rx #(
   logic [2:0]  total;
 
   always_comb begin
-    hold_count = stage_start ? 2'd0 : pack_count;
+    hold_count = pack_start ? 2'd0 : pack_count;
 
     kept_count = 3'd0;
     for (int s = 0; s < 4; s++) begin
       prefix[s] = kept_count[1:0];
-      kept_count = kept_count + 3'(stage_keep[s]);
+      kept_count = kept_count + 3'(pack_keep[s]);
     end
 
     for (int j = 0; j < 4; j++) begin
       compact[j] = 32'd0;
       for (int s = 0; s < 4; s++)
-        if (stage_keep[s] && prefix[s] == 2'(j))
-          compact[j] = compact[j] | stage_data[32*s +: 32];
+        if (pack_keep[s] && prefix[s] == 2'(j))
+          compact[j] = compact[j] | pack_data[32*s +: 32];
     end
 
     for (int i = 0; i < 7; i++) begin
@@ -581,16 +631,30 @@ module link_rx #(
   // PPS packet words
 
   // The packet's symbol times are contiguous after SS, so word w (16 packet
-  // bytes) is a fixed slice of the last two parsed clocks, one word a clock.
+  // bytes) is a fixed slice of the aligned word and the one before it, one
+  // word a clock from the clock after SS. A new SS ends the words of the
+  // packet before it.
   logic         sdp_run;
   logic [3:0]   sdp_index;
   logic [1:0]   sdp_phase;
+  logic         word_run;
+  logic [3:0]   word_index;
+  logic [1:0]   word_phase;
   logic [255:0] sdp_pair;
+  logic [127:0] sdp_word;
+  logic         header_now;
+  logic         header_next;
   logic [127:0] pps_word;
   logic [3:0]   pps_word_index;
   logic         pps_word_valid;
 
-  assign sdp_pair = {stage_data, stage_prev_data};
+  assign word_run = stage_ss || sdp_run;
+  assign word_index = stage_ss ? 4'd0 : sdp_index;
+  assign word_phase = stage_ss ? stage_ss_slot : sdp_phase;
+  assign sdp_pair = {aligned_data, stage_data};
+  assign sdp_word = sdp_pair[32*(int'(word_phase) + 1) +: 128];
+  assign header_now = sdp_word[31:0] == PPS_HEADER;
+  assign header_next = word_run && word_index == 4'd0 && header_now;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -599,20 +663,17 @@ module link_rx #(
       sdp_phase <= 2'd0;
       pps_word_valid <= 1'b0;
     end else begin
-      pps_word_valid <= sdp_run;
-      if (stage_ss) begin
-        sdp_run <= 1'b1;
-        sdp_index <= 4'd0;
-        sdp_phase <= stage_ss_slot;
-      end else if (sdp_run) begin
-        sdp_run <= sdp_index != 4'(SDP_WORDS - 1);
-        sdp_index <= sdp_index + 4'd1;
+      pps_word_valid <= word_run;
+      if (word_run) begin
+        sdp_run <= word_index != 4'(SDP_WORDS - 1);
+        sdp_index <= word_index + 4'd1;
+        sdp_phase <= word_phase;
       end
     end
 
   always_ff @(posedge clk) begin
-    pps_word <= sdp_pair[32*(int'(sdp_phase) + 1) +: 128];
-    pps_word_index <= sdp_index;
+    pps_word <= sdp_word;
+    pps_word_index <= word_index;
   end
 
   // PPS checks
@@ -620,9 +681,10 @@ module link_rx #(
   // Word w starts at byte w mod 5 of a parity group, so a word holds the end
   // of one group, two whole groups and the start of another. Word 10 holds
   // only group 32 and the padding.
-  logic       header_now;
   logic       header_match;
   logic       pps_word_take;
+  logic       pps_word_last;
+  logic       length_good;
   logic       capture_allowed;
   logic       capture_clean;
   logic       parity_good;
@@ -634,8 +696,8 @@ module link_rx #(
   logic       pps_good;
   logic       parity_error_set;
 
-  assign header_now = pps_word[31:0] == PPS_HEADER;
-  assign pps_word_take = pps_word_valid && (pps_word_index == 4'd0 ? header_now : header_match);
+  assign pps_word_take = pps_word_valid && header_match;
+  assign pps_word_last = pps_word_index == 4'(SDP_WORDS - 1) || stage_ss;
   assign capture_allowed = !fs_req && !fs_ack_sync;
 
   always_comb begin
@@ -657,14 +719,29 @@ module link_rx #(
     else
       word_good = fragment_good[0] && fragment_good[1] && fragment_good[2] && fragment_good[3];
 
-    pps_good = parity_good && word_good && sdp_done;
+    pps_good = parity_good && word_good && length_good;
   end
 
   always_ff @(posedge clk) begin
     parity_carry <= fragment[3];
-    if (pps_word_valid && pps_word_index == 4'd0)
+    if (word_run && word_index == 4'd0)
       header_match <= header_now;
   end
+
+  // The SE of a full packet is kept until the packet's last word is checked.
+  // It arrives in the clock of that check or the one before, and the next
+  // packet's SS no earlier than the check.
+  logic sdp_length_good;
+
+  assign length_good = sdp_length_good || stage_sdp_good;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      sdp_length_good <= 1'b0;
+    else if (stage_ss)
+      sdp_length_good <= 1'b0;
+    else if (stage_sdp_good)
+      sdp_length_good <= 1'b1;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -681,25 +758,30 @@ module link_rx #(
           parity_good <= parity_good && word_good;
           capture_clean <= capture_clean && capture_allowed;
         end
-        if (pps_word_index == 4'(SDP_WORDS - 1))
+        if (pps_word_last)
           parity_error_set <= !pps_good;
       end
     end
 
   // A new PPS packet replaces the old one, and every vertical blanking
   // starts without one. An ignored stream keeps none, so that the first
-  // frame after SR waits for a PPS of its own.
+  // frame after SR waits for a PPS of its own. A blanking or a lost stream
+  // that comes while a start is open clears the PPS after the decision.
+  logic pps_clear;
+
+  assign pps_clear = next_start_wait == 2'd0 && (vblank_start || aligned_lost || !aligned_locked || start_ended);
+
   always_ff @(posedge clk)
     if (!rst_n || !core_cross_rst_n) begin
       pps_pass <= 1'b0;
       pps_held <= 1'b0;
-    end else if (vblank_start || aligned_lost || !aligned_locked) begin
+    end else if (pps_clear) begin
       pps_pass <= 1'b0;
       pps_held <= 1'b0;
-    end else if (pps_word_take && pps_word_index == 4'd0) begin
+    end else if (header_next) begin
       pps_pass <= 1'b0;
       pps_held <= 1'b0;
-    end else if (pps_word_take && pps_word_index == 4'(SDP_WORDS - 1)) begin
+    end else if (pps_word_take && pps_word_last) begin
       pps_pass <= pps_good;
       pps_held <= pps_good && capture_clean && capture_allowed;
     end
