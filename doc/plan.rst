@@ -220,15 +220,17 @@ A DSC decoder needs ``rc_bits`` of buffer, where
 ``rc_bits = rc_model_size - initial_offset + initial_xmit_delay * bpp + groups_per_line * first_line_bpg_offset``.
 
 For the recommended 8 bpc parameters at 7 bpp on 1920-pixel slices (``rc_model_size`` 8192, ``initial_offset``
-6144, ``initial_xmit_delay`` 586, ``first_line_bpg_offset`` 12, 640 groups per line) this is
-2048 + 4102 + 7680 = 13,830 bits, about 1730 bytes. A chunk that arrives at the full link rate comes about
-1320 bytes ahead of the rate model, because it lands in 415 cycles and is drained over 1920. A cycle model of one
-engine peaks near ``rc_bits`` plus three quarters of a chunk, about 2990 bytes, or 3200 with
-``first_line_bpg_offset`` 15. The 256x64 holds 2048 bytes, so each engine's rate buffer continues into words
-214 to 255 of its own line buffer (42 words of 32 bytes, 1344 bytes), for 3392 bytes in all. That port then sees
-under 0.4 accesses per cycle. The codec document derives which PPS values fit, and a PPS is refused by its
-``rc_bits`` plus the arrival lead, not by ``rc_model_size``. Reads have priority on the port. While the 256x64's
-port is busy, ``chunk_dist`` waits and the FIFO absorbs the stream.
+6144, ``initial_xmit_delay`` 586, ``first_line_bpg_offset`` 12, 640 groups per line) this is 2048 + 4102 + 7680 =
+13,830 bits, about 1730 bytes. A chunk that arrives at the full link rate comes about 1320 bytes ahead of the rate
+model, because it lands in 415 cycles and is drained over 1920. A cycle model of one engine peaks near ``rc_bits``
+plus three quarters of a chunk, about 2990 bytes, or 3200 with ``first_line_bpg_offset`` 15. The 256x64 holds 2048
+bytes, so each engine's rate buffer continues into words 214 to 255 of its own line buffer (42 words of 32 bytes,
+1344 bytes), for 3392 bytes in all. The ring runs in blocks of eight 8-byte units. In the first 42 blocks four
+units lie in the 256x64 and four in one line-buffer word, so that word is read while the decoder's fetch takes the
+four units in front of it. The line-buffer port then sees under 0.4 accesses per cycle. The codec document derives
+which PPS values fit, and a PPS is refused by its ``rc_bits`` plus the arrival lead, not by ``rc_model_size``. On
+the 256x64 the fetch comes first, then the staging write, then the loader that reads the next slice's first 40
+bytes while the current slice runs. While the port is busy, ``chunk_dist`` waits and the FIFO absorbs the stream.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -287,17 +289,17 @@ Test
 
 Full scan with 16 chains, each within one clock domain (12 on ``core_clk``, 3 on ``lnk_clk``, 1 on ``hclk``),
 balanced within each domain, of at most 2,500 flops each. The plan first allowed 1,000 flops, but the RTL holds
-27,999 flops on ``core_clk`` (each engine keeps its rate buffer's staging words, the line buffer's read-ahead and the
-history in flops), so a core chain holds 2,334 flops and takes 24 us to shift at 100 MHz. The split is fixed before
-the base revision, because the north pins keep their order in the shortened outline. In shift mode
-the tester drives all three clock ports at 100 MHz in phase. ``scan_en``
-selects shift, and ``test_mode`` bypasses the reset synchronizers and holds the FIFO macros' enables off. Leaving
-test mode requires all three resets asserted together, because scan leaves both ends of every crossing in arbitrary
-states. No chain ends on a synchronizer's first stage. Clock gates are the kit's ICG cells behind the
-``clock_gate`` wrapper, whose test enable is ``scan_en``. Each engine, the reorder buffers' staging registers and
-the PPS registers are gated in the RTL. Synthesis also turns every register enable that loads 24 bits or more into
-an ICG cell, which removes the hold multiplexer in front of each of those flops, and the scan step ties the test
-enable of those gates to ``scan_en`` as well.
+27,999 flops on ``core_clk`` (each engine keeps its rate buffer's staging words, the line buffer's read-ahead and
+the history in flops), so a core chain holds 2,334 flops and takes 24 us to shift at 100 MHz. The split is fixed
+before the base revision, because the north pins keep their order in the shortened outline. In shift mode the
+tester drives all three clock ports at 100 MHz in phase. ``scan_en`` selects shift, and ``test_mode`` bypasses the
+reset synchronizers and holds the FIFO macros' enables off. Leaving test mode requires all three resets asserted
+together, because scan leaves both ends of every crossing in arbitrary states. No chain ends on a synchronizer's
+first stage. Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, whose test enable is
+``scan_en``. Each engine, the reorder buffers' staging registers and the PPS registers are gated in the RTL.
+Synthesis also turns every register enable that loads 24 bits or more into an ICG cell, which removes the hold
+multiplexer in front of each of those flops, and the scan step ties the test enable of those gates to ``scan_en``
+as well.
 
 Floorplan
 ---------
@@ -320,12 +322,11 @@ Floorplan
 
 Utilization is the area of the standard cells (taps included, fill and decap excluded) plus the macros, over the
 core area, on the routed database. That is the flow's and sign-off's own definition. The plan started from a core
-of 310 x 194 um (1.6:1, long side east-west) with a die 2 um larger on each side. The first synthesis gave 3.4 times
-the estimated cell count (see Sizing), and that core was 72.5% full before taps and scan, so the core is now
-400 x 250 um, still 1.6:1. That core lands near 42% utilization, so it is only a working outline. The base
-outline is fixed once the first full pass gives the routed cell area, at 50% utilization (about 365 x 228 um if
-the routed cells take 21,400 um2), and the shortened outline's strip is then derived from the base's measured
-utilization.
+of 310 x 194 um (1.6:1, long side east-west) with a die 2 um larger on each side. The first synthesis gave 3.4
+times the estimated cell count (see Sizing), and that core was 72.5% full before taps and scan, so the core is now
+400 x 250 um, still 1.6:1. That core lands near 42% utilization, so it is only a working outline. The base outline
+is fixed once the first full pass gives the routed cell area, at 50% utilization (about 365 x 228 um if the routed
+cells take 21,400 um2), and the shortened outline's strip is then derived from the base's measured utilization.
 
 .. list-table::
    :header-rows: 1
@@ -372,15 +373,15 @@ can reach it. Every M9 strap therefore drops a via stack onto each rail of its n
 stacks' M7 pads kept off the reserved tracks. The top feeds VDD and VSS from its bump array, which sign-off models
 as source points on our M9 straps at a 50 um pitch for each rail.
 
-Static IR drop must stay within 3% of the supply on each rail at the slow corner, which is 18.9 mV at 0.63 V.
-The simulated power has 3.0 mW added for each 256x256, 1.5 mW for each 256x64 and 1.0 mW for each FIFO macro
-(26 mW in all). M8 and M9 are thin in this kit (about 0.4 ohm per square), so the pitch matters more than the
-layer. With about 40 mW of cell power, M9 straps at 50 um would lose 13 mV in the rails alone. We plan M9 and M8
-straps at 10 um or less for each net, about 2 um wide, and split the budget as about 2 mV in rails and stacks,
-6 mV in the mesh and the rest around the macros. The straps as built are 3.2 um wide at 9.984 um for each net:
-at 1.6 um the whole sign-off run put VSS at 3.43%, with the worst point on a FIFO register file, whose 44 supply
-bars each hang on one single-cut stack (``runs/whole_signoff.rst``). At the chip level the top's own drop adds to ours, so the 3% is
-our share of the chip's budget, not a margin we may hand on.
+Static IR drop must stay within 3% of the supply on each rail at the slow corner, which is 18.9 mV at 0.63 V. The
+simulated power has 3.0 mW added for each 256x256, 1.5 mW for each 256x64 and 1.0 mW for each FIFO macro (26 mW in
+all). M8 and M9 are thin in this kit (about 0.4 ohm per square), so the pitch matters more than the layer. With
+about 40 mW of cell power, M9 straps at 50 um would lose 13 mV in the rails alone. We plan M9 and M8 straps at 10
+um or less for each net, about 2 um wide, and split the budget as about 2 mV in rails and stacks, 6 mV in the mesh
+and the rest around the macros. The straps as built are 3.2 um wide at 9.984 um for each net: at 1.6 um the whole
+sign-off run put VSS at 3.43%, with the worst point on a FIFO register file, whose 44 supply bars each hang on one
+single-cut stack (``runs/whole_signoff.rst``). At the chip level the top's own drop adds to ours, so the 3% is our
+share of the chip's budget, not a margin we may hand on.
 
 Timing budgets
 --------------
@@ -423,10 +424,10 @@ Sizing
 
 The requirements allow 3 to 5 slice engines. Three cannot reach the panel rate at 0.8 Gpix/s each. With five,
 either the fifth engine has no slice (the picture has four 1920-pixel slices), or a 1536-pixel slice crosses the
-boundary between the panels, and the block needs 14 SRAMs. The function therefore fixes ``NUM_ENGINES`` at 4.
-The first synthesis counts one engine and the rest of the block. If the total is far from 50,000 cells, the
-planned count is corrected, never the design. It gave 168,858 cells, of which 33,571 in each engine, with 37,000
-hold multiplexers in front of enabled flops. Synthesis clock gating removes most of those multiplexers and brings the
+boundary between the panels, and the block needs 14 SRAMs. The function therefore fixes ``NUM_ENGINES`` at 4. The
+first synthesis counts one engine and the rest of the block. If the total is far from 50,000 cells, the planned
+count is corrected, never the design. It gave 168,858 cells, of which 33,571 in each engine, with 37,000 hold
+multiplexers in front of enabled flops. Synthesis clock gating removes most of those multiplexers and brings the
 block to about 134,000 cells, under the sign-off ceiling of 150,000. The record is in ``runs/``.
 
 Shortened outline
