@@ -110,7 +110,7 @@ def run(words, vc=(0, 0), line_period=0, front_porch=0):
 
 # buffer model
 
-def word_arrivals(frame, link_latency=2, core_latency=4):
+def word_arrivals(frame, link_latency=4, core_latency=4):
     """Core cycle at which each 128-bit stream word of the frame can be read from the FIFO.
 
     The latencies are estimates for the link_rx pipeline and the pointer synchronizer.
