@@ -88,7 +88,7 @@
       "+test=stream +case=basic:basic:basic,ppschange,blanking +link_enable_late +ready_random +ready_pct=85 +seed=7 +dsi_line_period=1200",
       "+test=flat +case=flatbusy +ready_random +ready_random_port=1 +ready_pct=60 +seed=3",
       "+test=stream +case=rclimit,tall,blanking +dsi_line_period=5200",
-      "+test=stream +case=slicestart,blanking,latestart,ringread,longslot",
+      "+test=stream +case=slicestart,blanking,latestart,ringread,longslot,shortdelay",
       "+test=overflow +case=overflow",
       "+test=core_reset +case=basic:basic:basic +ready_random +ready_pct=90 +seed=11",
       "+test=link_reset +case=basic:basic:basic",

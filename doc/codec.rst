@@ -832,8 +832,8 @@ The engine never makes these choices, but the model's streams depend on them, so
 * A group is starved when its normal coding, plus 3 bits for every group left in the slice, plus 310 bits, would
   take the slice past its ``slice_height * chunk_size`` bytes. A starved group sends zero residuals at size
   ``adj`` and never uses the history. With the recommended parameters this happens only for PPS values that the
-  DSC formulas would not give, such as ``first_line_bpg_offset`` 12 on a one-line slice, and no test picture
-  starves.
+  DSC formulas would not give, such as ``first_line_bpg_offset`` 12 on a one-line slice. The only test picture that
+  starves is that of the ``shortdelay`` case, whose ``slice_bpg_offset`` of 100 is far below the formula's 903.
 
 Outside starved groups, every reconstructed sample is within ``2^qlevel - 1`` of the original (0 at qlevel 0),
 where ``qlevel`` is that of its own group and component. The MPP clamp is what can take the error past half a

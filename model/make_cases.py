@@ -417,6 +417,11 @@ def cases():
     front_porch = 2
     line_pps = make(slice_height=1, pic_height=1)
     other_packet = dp_link.sdp_packet(make(slice_height=1, pic_height=1, bits_per_pixel=96), header=OTHER_SDP_HEADER)
+
+    # The formula's initial_scale_value does not fit its 6 bits this close to rc_model_size, and the engine does not
+    # use it.
+    short_delay = make(bits_per_pixel=96, slice_height=1, pic_height=3, initial_offset=8150, first_line_bpg_offset=0,
+                       initial_dec_delay=13, slice_bpg_offset=100, initial_scale_value=32)
     return [
         Case("basic", "one frame of one 2-line slice, no fill, no skew", framing,
              [FrameSpec(make(slice_height=2, pic_height=2), texture(2, 1))]),
@@ -533,6 +538,14 @@ def cases():
              [FrameSpec(make(slice_height=2, pic_height=2, initial_dec_delay=1200), texture(2, 91)),
               FrameSpec(make(bits_per_pixel=128, slice_height=4, pic_height=4), texture(4, 92), vblank=10)],
              dsi_line_period=6000, dsi_front_porch=1, slot_wait=True),
+        Case("shortdelay", "three one-line slices of noise at 6 bpp with initial_dec_delay 13, initial_offset 8150, "
+             "first_line_bpg_offset 0 and slice_bpg_offset 100 (the formula gives 903), lines every 486 link clocks "
+             "(1920 core cycles) in transfer units of 64. The low slice_bpg_offset starves groups and leaves 12 to 24 "
+             "bytes of fill at the end of each slice, so an engine reads a slice's last bytes shortly before the next "
+             "slice's first bytes arrive, and the next slice is due as the one before ends. The engines must run "
+             "back to back, so the ports' long packets end at most port_line_cycles_max cycles apart, and no event is "
+             "raised",
+             dp_link.Framing(period=486), [FrameSpec(short_delay, noise(3, 96))], line_pace=True),
     ]
 
 
