@@ -10,14 +10,13 @@ source must follow that subset. Registers sit on an AHB-Lite port
 on the south edge, and the core clock, reset, test pins and interrupt use the north edge. The block is laid out
 flat in the ASAP7 kit with 12 SRAM and register-file macros, and it has no level below it.
 
-The chip team receives two revisions, both signed off. The shortened revision gives a strip of its north edge to
-the north neighbour and keeps everything else. Its layout and sign-off are recorded in *Shortened revision*
-(``runs/short_revision.rst``). Both revisions were delivered as release 1.0, commit ``83e200a``, whose ``make
-signoff`` under the release bars is recorded in *Release 1.0* (``runs/release.rst``). ECO 1 then added 412 hold
-buffers to the routed shortened revision and left the rest of it as it was (*ECO 1: hold margin of the shortened
-revision*, ``eco/README.rst``). The layout after ECO 1 is the one that tapes out. It was delivered with the base as
-release 1.1, commit ``28072a2``, whose ``make signoff`` under the release bars is recorded in *Release 1.1*
-(``runs/release_1_1.rst``). The port behaviour, the
+The chip team receives two revisions, built by make from the same RTL and scripts. The shortened revision gives
+a strip of its north edge to the north neighbour and keeps everything else, and it is the one that tapes out. The
+RTL was frozen a second time after five defects at the ports were mended (*Five defects at the ports*,
+``runs/port_defects.rst``), and both revisions were laid out anew from it (*Second RTL freeze: both revisions laid
+out anew*, ``runs/second_freeze.rst``). Releases 1.0 (commit ``83e200a``) and 1.1 (commit ``28072a2``, with ECO 1
+on the shortened revision) hold the first RTL and are recorded in ``runs/release.rst`` and
+``runs/release_1_1.rst``. The port behaviour, the
 registers and the link framing are specified in *Apure-DSC interfaces*.
 
 Outlines
@@ -27,78 +26,73 @@ Both revisions have the same width and the same west, south and east edges. All 
 those of the DEF and of the abstract LEF, whose origin is the lower left corner of its ``SIZE`` box. The die area
 starts at (0.052, 0.160) um, so the abstract is that much larger than the die area in x and y.
 
-.. list-table:: Outlines (base figures from whole sign-off run 2 on commit ``d425587``)
+.. list-table:: Outlines (routed DEFs of the second freeze)
    :header-rows: 1
 
    * - Item
      - Base
-     - Shortened, and after ECO 1 (tapes out)
+     - Shortened (tapes out)
    * - Core
      - 376.0 x 234.9 um, 870 rows, 88,322.9 um2
-     - 376.0 x 209.52 um, 776 rows
+     - 376.0 x 209.52 um, 776 rows, 78,779.9 um2
    * - Die area
      - (0.052, 0.160) to (380.054, 239.060) um, 90,782.5 um2
-     - (0.052, 0.160) to (380.054, 213.680) um
+     - (0.052, 0.160) to (380.054, 213.680) um, 81,138.0 um2
    * - Abstract ``SIZE``
      - 380.054 x 239.06 um
      - 380.054 x 213.68 um
    * - Utilization, routed
-     - 49.95%
-     - 56.11%, and 56.14% after ECO 1
+     - 51.72%
+     - 57.92%
 
-The base core was sized for 50% utilization at 1.6:1. The shortened core keeps the base's width and takes the
-776 rows that bring the same cells and macros (23,990.3 um2 and 20,128.8 um2 in the routed base) to 56%. The
+The base core was sized for 50% utilization at 1.6:1 and the shortened core for 56%, from the cells of the first
+RTL freeze (23,990.3 um2 of routed cells and 20,128.8 um2 of macros). The mends before the second freeze added
+about 1,800 cells to each rate buffer, so the same outlines now hold 51.72% and 57.92%. They stay as they were,
+because the base's die is bounded by the specification and the north neighbour's strip has not changed. The
 settings are in ``flow/config.mk``, and ``REVISION=short`` selects them.
 
-.. list-table:: Sign-off
+.. list-table:: Sign-off (whole runs in ``make signoff`` on commit ``b583954``)
    :header-rows: 1
 
    * - Figure
-     - Base (whole sign-off run 2, commit ``d425587``)
-     - Shortened (whole run in ``make signoff`` on commit ``4098991``)
-     - After ECO 1 (whole run on the layout of commit ``4b1ffb2``)
+     - Base
+     - Shortened (tapes out)
    * - Verdict
      - ``SIGNOFF PASS``, 28 checks passed and none failed
-     - ``SIGNOFF PASS``, 29 checks passed and none failed
-     - ``SIGNOFF PASS``, 29 checks passed and none failed
+     - ``SIGNOFF FAIL``, 28 checks passed, only the block's own hold goal of 10 ps missed (``signoff/pending``)
    * - Worst setup at SS, func, 5% OCV
-     - +28.5 ps on ``core_clk``
-     - +30.1 ps on ``core_clk``
-     - +30.1 ps on ``core_clk``
+     - +28.1 ps on ``core_clk``
+     - +55.7 ps on ``core_clk``
    * - Worst hold, all modes and corners
-     - +5.6 ps at FF (``hwdata[10]`` into ``hrdata[10]``'s register)
-     - +5.1 ps at SS (``scan_in[5]`` into its chain's first flop)
-     - +12.0 ps at FF (a scan input), goal at least 10 ps
+     - +11.1 ps at FF (a scan input in engine 2)
+     - +6.0 ps at FF (``wd_in[58]`` of engine 1's rate buffer)
    * - Power at SS, workload
-     - 75.24 mW, of which 49.82 mW in the macros
-     - 75.52 mW, of which 49.84 mW in the macros
-     - 75.53 mW, of which 49.84 mW in the macros
+     - 75.91 mW, of which 49.91 mW in the macros
+     - 76.38 mW, of which 49.92 mW in the macros
    * - DRC deck
      - no marker beyond the rules that stock blocks break, on 188 of the die's 936 windows
      - no marker beyond the rules that stock blocks break, on 172 of the die's 858 windows
-     - no marker beyond the rules that stock blocks break, on each of three draws of 172 of the die's 858 windows
-
-The base layout that ``make gds`` builds in ``build/apure_dsc`` is byte for byte the one that was signed off.
-The flow of the shortened revision rebuilt it with the changed scripts and wrote the same ``6_final.def`` and
-``6_final.v``.
 
 Hold margin for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the block keeps that
-margin itself. After ECO 1 every hold end of the tape-out layout has at least +12.0 ps in every mode at SS, TT
-and FF, with or without the feedthrough wires, and its sign-off holds it to at least +10 ps. Hold at the top
-stays met as long as flat timing reads our ends no more than 12 ps worse than we do. The ends nearest that limit
-are scan inputs fed straight from the previous flop, at FF.
+Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the block aims to keep
+10 ps itself. The flow puts hold buffers on the routed layout wherever its own extraction reads under 13 ps
+(``flow/route_hold.tcl``). On the shortened revision sign-off then read two ends under 10 ps, both write-data pins
+of engine 1's rate buffer at FF (+6.0 and +9.0 ps), and 77 under 12 ps, so the margin is not yet kept there. Hold
+at the top stays met as long as flat timing reads our ends no more than 6 ps worse than we do.
 
 Pins
 ----
 
-The block has 421 signal pins and the VDD and VSS pins. West and east pins are M4 shapes 0.084 um deep and
-0.024 um wide, and north and south pins are M5 shapes of the same size turned, except ``core_clk``, which is
-0.4 um deep. West and east pins stay below y = 160 um so that they keep their places in the shortened outline.
+The block has 421 signal pins and the VDD and VSS pins. West and east pins are M4 shapes 0.084 um deep and 0.024 um
+wide, and north and south pins are M5 shapes of the same size turned, except ``core_clk``, which is 0.4 um deep.
+West and east pins stay below y = 160 um so that they keep their places in the shortened outline. The pin placer
+places each group's pins inside its region from the netlist, so the second RTL freeze moved 396 of the 421 pins
+along their own edges against releases 1.0 and 1.1 (median 2.5 um, at most 49.5 um). ``doc/pins/`` holds the
+current places, and the top must take them from there.
 
-.. list-table:: Pins of the base (routed DEF of ``d425587``)
+.. list-table:: Pins of the base (``doc/pins/apure_dsc.csv``)
    :header-rows: 1
 
    * - Edge
@@ -110,7 +104,7 @@ The block has 421 signal pins and the VDD and VSS pins. West and east pins are M
      - M4
      - 146
      - ``lnk_clk``, ``lnk_rst_n``, ``lnk_sym[143:0]``
-     - y 66.892 to 111.436 (``lnk_clk`` at 86.380)
+     - y 66.988 to 117.004 (``lnk_clk`` at 85.708)
    * - East
      - M4
      - 75
@@ -120,12 +114,12 @@ The block has 421 signal pins and the VDD and VSS pins. West and east pins are M
      - M4
      - 75
      - DSI port 1 (``dsi1_*``)
-     - y 13.900 to 23.500
+     - y 14.668 to 25.516
    * - South
      - M5
      - 88
      - ``hclk``, ``hresetn`` and the AHB-Lite slave ports
-     - x 74.176 to 96.064 (``hclk`` at 74.176), and ``htrans[0]``, which the block does not read, alone at 4.960
+     - x 85.408 to 95.968 (``hclk`` at 85.696), and ``htrans[0]``, which the block does not read, alone at 4.960
    * - North
      - M5
      - 37
@@ -178,12 +172,13 @@ over the whole block, but covers M7 with 1,979 strips that stop 0.048 um short o
 (half a wire and one spacing), so the top's router can use every reserved track and no other. The GDS has no layer
 for routing blockages, so there the tracks show only as empty.
 
-Our own sign-off sees the tracks empty. We also timed the tape-out layout with one minimum-width M7 wire on every
-reserved track over the die's full height, extracted with our wires (*Timing with the top's feedthroughs*,
-``runs/feedthrough_timing.rst``). The wires add 4.5 pF to our nets in all, at most 9.3 fF to one net. With them,
-setup at SS stays met at +21.6 ps (+30.1 ps without), and hold stays at or above +12.0 ps in every mode and corner.
-The capacitance counts as to ground, so crosstalk from feedthroughs that switch against our wires is not in
-these figures.
+Our own sign-off sees the tracks empty. ``make feedthrough-timing`` times a copy of the routed layout with one
+minimum-width M7 wire on every reserved track over the die's full height, extracted with our wires (*Timing with
+the top's feedthroughs*, ``runs/feedthrough_timing.rst``). On the layout after ECO 1 of release 1.1 the wires added
+4.5 pF to our nets in all, at most 9.3 fF to one net, and setup at SS stayed met at +21.6 ps (+30.1 ps without)
+and hold at or above +12.0 ps in every mode and corner. It has not been run on the layout of the second RTL freeze,
+so these figures describe the earlier layout only. The capacitance counts as to ground, so crosstalk from
+feedthroughs that switch against our wires is not in these figures.
 
 Power
 -----
@@ -232,10 +227,9 @@ its die, which is the VDD row at y = 225 um, so it has 32 VDD and 28 VSS bumps. 
 the source points of each revision's sign-off configuration from its floorplan DEF. If the top's bumps land
 elsewhere on the block, our IR figures no longer hold and must be measured again with the real points.
 
-The specification allows a static drop of 3% of the supply on each rail at SS, which is 18.9 mV at 0.63 V. The base
-used 1.98% (12.5 mV) on VDD and 2.27% (14.3 mV) on VSS in whole sign-off run 2 on commit ``d425587``, both at the
-lower FIFO register file near (42.9, 34.9) um. The shortened revision uses 2.00% (12.6 mV) on VDD and 2.30% (14.5
-mV) on VSS in its whole run in ``make signoff`` on commit ``4098991``, at the same register file. These figures
+The specification allows a static drop of 3% of the supply on each rail at SS, which is 18.9 mV at 0.63 V. In the
+whole runs in ``make signoff`` on commit ``b583954`` the base used 1.98% (12.5 mV) on VDD and 2.28% (14.3 mV) on VSS, and the shortened revision 2.00%
+(12.6 mV) on VDD and 2.31% (14.6 mV) on VSS, at the lower FIFO register file near (42.9, 34.9) um. These figures
 take the bumps as ideal sources, so the drop in the top's own grid, bumps and package adds to them. The 3% is our
 share of the chip's budget, not a margin that the top may spend.
 
@@ -272,7 +266,7 @@ ports at 100 MHz in phase.
 Each clock has a separate tree inside the block, and the macros' clock pins hang on buffers beside the
 register tree's leaves.
 
-.. list-table:: Clock arrival at the registers (``make clocks CLOCK_STAGE=6_final`` on ``d425587``, extracted)
+.. list-table:: Clock arrival at the registers of the base (``make clocks CLOCK_STAGE=6_final`` in ``make signoff`` on ``b583954``, extracted)
    :header-rows: 1
 
    * - Clock
@@ -282,29 +276,28 @@ register tree's leaves.
      - Mean arrival at FF
      - Port registers from the mean at SS
    * - ``core_clk``
-     - 28,181
-     - 511.2 ps
-     - 83.7 ps
-     - 264.8 ps
-     - within 25.3 ps
+     - 29,501
+     - 550.7 ps
+     - 68.6 ps
+     - 287.6 ps
+     - within 16.0 ps
    * - ``lnk_clk``
-     - 2,163
-     - 199.0 ps
-     - 19.3 ps
-     - 105.3 ps
-     - within 4.6 ps
+     - 2,335
+     - 192.1 ps
+     - 23.2 ps
+     - 101.0 ps
+     - within 11.2 ps
    * - ``hclk``
      - 350
-     - 146.4 ps
-     - 17.8 ps
-     - 76.9 ps
-     - within 10.2 ps
+     - 181.3 ps
+     - 10.4 ps
+     - 93.8 ps
+     - within 5.5 ps
 
-The shortened revision builds its trees again. Its ``make clocks CLOCK_STAGE=6_final`` (in ``make signoff`` on
-commit ``4098991``) gives a mean ``core_clk`` arrival of 510.3 ps at SS and 266.9 ps at FF with 72.5 ps of skew at
-SS, ``lnk_clk`` 207.2 ps and ``hclk`` 186.6 ps. Its port registers lie within 40.3 ps of the mean at SS, the
-furthest being ``u_packetizer_0.dsi_valid``, 10 ps further than the tree builder's own aim of 30 ps and inside
-sign-off's port skew limit of 62.5 ps.
+The shortened revision builds its trees again. Its ``make clocks CLOCK_STAGE=6_final`` in the same command gives a
+mean ``core_clk`` arrival of 555.8 ps at SS and 293.8 ps at FF with 79.2 ps of skew at SS, ``lnk_clk`` 203.2 ps
+and ``hclk`` 182.4 ps. Its port registers lie within 17.4 ps of the mean at SS, the furthest being
+``u_packetizer_1.dsi_valid``, and sign-off's port skew on ``core_clk`` is 23.9 ps against its limit of 62.5 ps.
 
 Every port budget below counts from the clock edge at the register nearest the clock's mean arrival, not at the
 clock pin. The top must therefore clock the logic that faces our ports later than our clock pins by the mean
@@ -474,7 +467,7 @@ The block has 16 scan chains, each within one clock domain and balanced within i
 ``scan_out[n]``. ``scan_en`` selects shift and also opens every clock gate. The kit's scan flops have only an
 inverted output, so a chain with an odd count of inversions returns each bit inverted.
 
-.. list-table:: Scan chains (``make scan-check`` on the final netlist of ``d425587``)
+.. list-table:: Scan chains (``make scan-check`` on the base's final netlist in ``make signoff`` on ``b583954``)
    :header-rows: 1
 
    * - Chain
@@ -483,27 +476,30 @@ inverted output, so a chain with an odd count of inversions returns each bit inv
      - Returns inverted
    * - 0, 2, 4, 7, 9
      - ``core_clk``
-     - 2,349 each
+     - 2,459 each
      - yes
    * - 1, 3, 5, 6, 8, 10, 11
      - ``core_clk``
-     - 2,348 each
+     - 2,458 each
      - no
-   * - 12, 13, 14
+   * - 12
      - ``lnk_clk``
-     - 721 each
+     - 779
      - yes
+   * - 13, 14
+     - ``lnk_clk``
+     - 778 each
+     - no
    * - 15
      - ``hclk``
      - 350
      - no
 
-That is 30,694 flops in all. The longest chain takes 2,349 shift cycles to load, 23.5 us at 100 MHz. The check
-shifted patterns through all 16 chains for 2,605 cycles and every chain passed. The order of every chain, flop by
-flop, is in ``scan_chains.txt`` of the layout build (``build/apure_dsc/scan_chains.txt`` for the base),
-which is not committed. The shortened revision stitches that same order (``SCAN_ORDER`` in ``flow/config.mk``),
-and its scan check shifted all 16 chains for 2,605 cycles on its final netlist (``make signoff`` on
-commit ``4098991``).
+That is 32,186 flops in all. The longest chain takes 2,459 shift cycles to load, 24.6 us at 100 MHz. The check
+shifted patterns through all 16 chains for 2,715 cycles and every chain passed. The order of every chain, flop by
+flop, is in ``scan_chains.txt`` of the layout build (``build/apure_dsc/scan_chains.txt`` for the base), which is
+not committed. The shortened revision stitches that same order (``SCAN_ORDER`` in ``flow/config.mk``), and its
+scan check in the same command shifted all 16 chains for 2,715 cycles on its final netlist.
 
 Views
 -----

@@ -49,3 +49,11 @@ release11_eco1,2026-12-21,RTL f645e2e (release 1.1 at commit 28072a2; make signo
 release11_base,2026-12-21,RTL f645e2e (release 1.1 at commit 28072a2; make signoff --release on a clean clone),376x235,whole sign-off with the release bars (SIGNOFF PASS; 29 checks),159471,8.5,2125.0,1656.4,0.0,8.4,0,0,23990.3,49.95,5.22,release_1_1.rst
 eco1_drc_seed1,2026-12-21,layout after ECO 1 (release 1.1 at commit 28072a2),376x209.52,drc check only with --seed 1 (172 of 858 windows; pass),161988,-,-,-,-,-,-,0 beyond stock rules,23834.0,56.14,5.67,eco1.rst
 eco1_drc_seed2,2026-12-21,layout after ECO 1 (release 1.1 at commit 28072a2),376x209.52,drc check only with --seed 2 (172 of 858 windows; pass),161988,-,-,-,-,-,-,0 beyond stock rules,23834.0,56.14,5.67,eco1.rst
+hold_margin16_base,2026-12-22,RTL f645e2e (released; flow trial with HOLD_SLACK_MARGIN 16),376x235,detailed route (flow timing),164124,37.8,-,-,0.0,10.7,0,0,24402.6,50.42,-,second_freeze.rst
+hold_margin16_short,2026-12-22,RTL f645e2e (released; flow trial with HOLD_SLACK_MARGIN 16),376x209.52,detailed route (flow timing),165901,15.1,-,-,0.0,4.0,0,0,-,56.55,-,second_freeze.rst
+routed_hold_base,2026-12-22,RTL f645e2e (released; flow of 6aeda2b with the routed hold stage),376x235,5_3_hold: 597 hold buffers (flow timing),160068,8.5,-,-,0.0,13.0,0,0,-,50.00,-,second_freeze.rst
+routed_hold_short,2026-12-22,RTL f645e2e (released; flow of 6aeda2b with the routed hold stage),376x209.52,5_3_hold: 553 hold buffers (flow timing),162129,16.6,-,-,0.0,12.9,0,0,-,56.16,-,second_freeze.rst
+second_freeze_base,2026-12-22,RTL c316ec9 (make signoff on commit b583954),376x235,GDS (flow timing after 5_3_hold; 631 hold buffers),171560,15.2,2260.0,1623.1,0.0,13.0,0,0,25555.3,51.72,4.23,second_freeze.rst
+second_freeze_short,2026-12-22,RTL c316ec9 (make signoff on commit b583954),376x209.52,GDS (flow timing after 5_3_hold; 684 hold buffers),171693,41.1,2189.5,1646.2,0.0,12.8,0,0,25499.0,57.92,6.24,second_freeze.rst
+signoff_second_short,2026-12-22,RTL c316ec9 (make signoff on commit b583954),376x209.52,whole sign-off (SIGNOFF FAIL: goals hold_slack_ns 0.0060 under 0.010; sign-off timing),171693,55.7,-,-,0.0,6.0,0,0,25231.1,57.92,6.24,second_freeze.rst
+signoff_second_base,2026-12-22,RTL c316ec9 (make signoff on commit b583954),376x235,whole sign-off (SIGNOFF PASS; 28 checks; sign-off timing),171560,28.1,-,-,0.0,11.1,0,0,25261.4,51.72,4.23,second_freeze.rst
