@@ -508,11 +508,11 @@ Views
 REVISION=short`` those of the shortened revision into ``build/apure_dsc_short/views``. The shortened build
 makes the base layout first if it is missing, because it takes the base's netlist, pins and scan order. The
 Liberty model and SPEF of each corner are written by a separate tool run, with only that corner's libraries
-loaded (``flow/views.tcl``). Both commands were run on a clean checkout of release 1.0 (*Release 1.0*), and gave
-the same files as the working build, apart from the date stamps inside the GDS. ``make views REVISION=short
-ECO=eco1`` writes the views of the layout after ECO 1 into ``build/apure_dsc_short_eco1/views``. Its abstract LEF
-equals the shortened revision's byte for byte, and ``make views-pin-check REVISION=short ECO=eco1`` finds its 384
-west, east and south pins identical to the base's and its 37 north pins in order.
+loaded (``flow/views.tcl``). Both commands were run on the layouts of the second freeze after ``make signoff`` on
+``b583954``, and ``make views-pin-check REVISION=short`` found the shortened revision's abstract with its 384 west,
+east and south pins identical to the base's and its 37 north pins in order. They were run on a clean checkout of
+the first RTL in release 1.0 (*Release 1.0*) and gave the same files as the working build there, apart from the
+date stamps inside the GDS. That comparison has not been repeated for the second freeze.
 
 .. list-table:: Hand-off views
    :header-rows: 1
