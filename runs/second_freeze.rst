@@ -113,7 +113,7 @@ The base's whole run then ended::
 passed and 3 failed: the two pin order steps and the shortened revision's whole run. With ``--record`` both runs
 wrote their figures into ``runs/signoff.csv`` in place of release 1.1's. Both mutant draws caught 28 of 30 and
 19 of 20, with survivors 4, 28 and 100. The directed case ``shortdelay`` was added afterwards for survivor 100
-(``05ded28``). It fails with that mutant applied by hand, but no whole run has used it yet.
+(``05ded28``). It fails with that mutant applied by hand, and the mutant check in CI on ``05ded28`` caught 28 of 30 and 20 of 20, with survivors 4 and 28. No whole run has used it yet.
 
 What was not run on these layouts: the feedthrough timing (``make feedthrough-timing``), any DRC draw beyond the
 one in each whole run, and a ``make signoff`` under the release bars.
