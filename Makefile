@@ -131,12 +131,35 @@ $(BUILD)/5_2_route.odb: $(call stamp,5_2_route)
 
 $(BUILD)/5_2_route.def $(BUILD)/5_2_route.v: $(BUILD)/5_2_route.odb
 
+# Parasitics of a routed stage in the open timer, the same extraction as sign-off's
+# extract_run STAGE
+define extract_run
+	EXTRACT_STAGE=$(1) openroad -no_init -no_splash -threads 1 -exit flow/extract_routed.tcl > $(LOGS)/$(1)_rc.log 2>&1 \
+	  || (tail -20 $(LOGS)/$(1)_rc.log; exit 1)
+endef
+
+$(eval $(call stamp_rule,5_2_route_rc,$(BUILD)/5_2_route.def flow/extract_routed.tcl,TECH_LEF SC_LEFS MACRO_LEFS))
+$(BUILD)/5_2_route.spef: $(call stamp,5_2_route_rc)
+	$(call extract_run,5_2_route)
+
 # Hold buffers on the routed layout where extraction still reads hold under the aim
-$(eval $(call stamp_rule,5_3_hold,$(BUILD)/5_2_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/common.tcl flow/corners.tcl \
-	flow/route_hold.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+$(eval $(call stamp_rule,5_3_hold,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(SDC_FILE) $(SHIFT_SDC_FILE) \
+	flow/common.tcl flow/corners.tcl flow/route_hold.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	ROUTE_TIME_LIMIT ROUTED_HOLD_AIM ROUTED_SETUP_GUARD ROUTED_HOLD_BUFFER))
 $(BUILD)/5_3_hold.odb: $(call stamp,5_3_hold)
 	$(call pnr_run,flow/route_hold.tcl,$(LOGS)/5_3_hold.log)
+
+$(BUILD)/5_3_hold.def $(BUILD)/5_3_hold.v: $(BUILD)/5_3_hold.odb
+
+$(eval $(call stamp_rule,5_3_hold_rc,$(BUILD)/5_3_hold.def flow/extract_routed.tcl,TECH_LEF SC_LEFS MACRO_LEFS))
+$(BUILD)/5_3_hold.spef: $(call stamp,5_3_hold_rc)
+	$(call extract_run,5_3_hold)
+
+# Figures of the hold stage's layout on that extraction
+$(eval $(call stamp_rule,5_3_timing,$(BUILD)/5_3_hold.odb $(BUILD)/5_3_hold.spef $(SDC_FILE) $(SHIFT_SDC_FILE) \
+	flow/common.tcl flow/corners.tcl flow/route_timing.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER))
+$(BUILD)/reports/5_3_hold.corners.rpt: $(call stamp,5_3_timing)
+	$(call pnr_run,flow/route_timing.tcl,$(LOGS)/5_3_timing.log)
 
 # Filler cells and supply connections, then the final database, DEF and netlist
 fill: $(BUILD)/6_final.odb
@@ -148,7 +171,7 @@ $(BUILD)/6_final.odb: $(call stamp,6_final)
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 # GDS: the final DEF with the cells' layouts merged in
-gds: $(BUILD)/6_final.gds
+gds: $(BUILD)/6_final.gds $(BUILD)/reports/5_3_hold.corners.rpt
 
 $(eval $(call stamp_rule,6_final_gds,$(BUILD)/6_final.def flow/stream_gds.py,TECH_LEF SC_LEFS MACRO_LEFS GDS_FILES \
 	GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE))

@@ -1,4 +1,4 @@
-# Hold repair on the routed layout, timed on extracted parasitics
+# Hold repair on the routed layout, timed on the open timer's extraction
 # Each end still under the aim in any scene gets one buffer on its own pin, in a free site beside it. Every
 # routed cell stays where it stands, and only the nets whose pins changed are routed again.
 source flow/common.tcl
@@ -6,7 +6,7 @@ source flow/corners.tcl
 load_corner_stage 5_2_route
 set block [ord::get_db_block]
 file mkdir $build/reports
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $build/5_2_route.spef
 
 # Ends under the aim
 # The aim and the guard are in ps, the libraries' time unit. An end whose setup slack at SS is under the guard
@@ -62,9 +62,5 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
     -droute_time_limit $::env(ROUTE_TIME_LIMIT) -output_drc $build/reports/5_3_hold.drc.rpt -verbose 1
 check_wiring
 
-# Extraction drops the router's patches, so the database is written first.
 save_stage 5_3_hold
 write_verilog $build/5_3_hold.v
-
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_corner_stage 5_3_hold
