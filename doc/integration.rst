@@ -42,16 +42,16 @@ starts at (0.052, 0.160) um, so the abstract is that much larger than the die ar
      - 380.054 x 239.06 um
      - 380.054 x 213.68 um
    * - Utilization, routed
-     - 51.72%
-     - 57.92%
+     - 51.75%
+     - 57.95%
 
 The base core was sized for 50% utilization at 1.6:1 and the shortened core for 56%, from the cells of the first
 RTL freeze (23,990.3 um2 of routed cells and 20,128.8 um2 of macros). The mends before the second freeze added
-about 1,800 cells to each rate buffer, so the same outlines now hold 51.72% and 57.92%. They stay as they were,
+about 1,800 cells to each rate buffer, so the same outlines now hold 51.75% and 57.95%. They stay as they were,
 because the base's die is bounded by the specification and the north neighbour's strip has not changed. The
 settings are in ``flow/config.mk``, and ``REVISION=short`` selects them.
 
-.. list-table:: Sign-off (whole runs in ``make signoff`` on commit ``b583954``)
+.. list-table:: Sign-off (whole runs in ``make signoff`` on commit ``035f2c7``)
    :header-rows: 1
 
    * - Figure
@@ -59,15 +59,15 @@ settings are in ``flow/config.mk``, and ``REVISION=short`` selects them.
      - Shortened (tapes out)
    * - Verdict
      - ``SIGNOFF PASS``, 28 checks passed and none failed
-     - ``SIGNOFF FAIL``, 28 checks passed, only the block's own hold goal of 10 ps missed (``signoff/pending``)
+     - ``SIGNOFF PASS``, 29 checks passed and none failed
    * - Worst setup at SS, func, 5% OCV
      - +28.1 ps on ``core_clk``
      - +55.7 ps on ``core_clk``
    * - Worst hold, all modes and corners
-     - +11.1 ps at FF (a scan input in engine 2)
-     - +6.0 ps at FF (``wd_in[58]`` of engine 1's rate buffer)
+     - +12.5 ps at FF (input ``hwdata[11]``)
+     - +11.4 ps at FF (input ``lnk_sym[92]``)
    * - Power at SS, workload
-     - 75.91 mW, of which 49.91 mW in the macros
+     - 75.92 mW, of which 49.91 mW in the macros
      - 76.38 mW, of which 49.92 mW in the macros
    * - DRC deck
      - no marker beyond the rules that stock blocks break, on 188 of the die's 936 windows
@@ -77,10 +77,11 @@ Hold margin for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the block aims to keep
-10 ps itself. The flow puts hold buffers on the routed layout wherever its own extraction reads under 13 ps
-(``flow/route_hold.tcl``). On the shortened revision sign-off then read two ends under 10 ps, both write-data pins
-of engine 1's rate buffer at FF (+6.0 and +9.0 ps), and 77 under 12 ps, so the margin is not yet kept there. Hold
-at the top stays met as long as flat timing reads our ends no more than 6 ps worse than we do.
+10 ps itself. The flow puts hold buffers on the routed layout wherever it reads under 13 ps, timed on the same
+extraction as sign-off's (``flow/route_hold.tcl``). Sign-off then read no end under 11.4 ps on the shortened
+revision and none under 12.5 ps on the base, and the worst ends are inputs timed against their budgets
+(``lnk_sym`` and ``hwdata`` at FF). Hold at the top stays met as long as flat timing reads our ends no more than
+11 ps worse than we do.
 
 Pins
 ----
@@ -174,10 +175,10 @@ for routing blockages, so there the tracks show only as empty.
 
 Our own sign-off sees the tracks empty. ``make feedthrough-timing`` times a copy of the routed layout with one
 minimum-width M7 wire on every reserved track over the die's full height, extracted with our wires (*Timing with
-the top's feedthroughs*, ``runs/feedthrough_timing.rst``). On the layout after ECO 1 of release 1.1 the wires added
-4.5 pF to our nets in all, at most 9.3 fF to one net, and setup at SS stayed met at +21.6 ps (+30.1 ps without)
-and hold at or above +12.0 ps in every mode and corner. It has not been run on the layout of the second RTL freeze,
-so these figures describe the earlier layout only. The capacitance counts as to ground, so crosstalk from
+the top's feedthroughs*, ``runs/feedthrough_timing.rst``). On the shortened revision of commit ``035f2c7`` the
+wires added 5.47 pF to our nets in all, setup at SS stayed met at +50.7 ps (+55.7 ps without), and hold at FF
+read +8.8 ps (+12.9 ps without) on a scan input of ``u_packetizer_0``. That meets the specification but not the
+block's own 10 ps for the top on four ends. The capacitance counts as to ground, so crosstalk from
 feedthroughs that switch against our wires is not in these figures.
 
 Power
@@ -228,7 +229,7 @@ the source points of each revision's sign-off configuration from its floorplan D
 elsewhere on the block, our IR figures no longer hold and must be measured again with the real points.
 
 The specification allows a static drop of 3% of the supply on each rail at SS, which is 18.9 mV at 0.63 V. In the
-whole runs in ``make signoff`` on commit ``b583954`` the base used 1.98% (12.5 mV) on VDD and 2.28% (14.3 mV) on VSS, and the shortened revision 2.00%
+whole runs in ``make signoff`` on commit ``035f2c7`` the base used 1.98% (12.5 mV) on VDD and 2.28% (14.3 mV) on VSS, and the shortened revision 2.00%
 (12.6 mV) on VDD and 2.31% (14.6 mV) on VSS, at the lower FIFO register file near (42.9, 34.9) um. These figures
 take the bumps as ideal sources, so the drop in the top's own grid, bumps and package adds to them. The 3% is our
 share of the chip's budget, not a margin that the top may spend.
@@ -266,7 +267,7 @@ ports at 100 MHz in phase.
 Each clock has a separate tree inside the block, and the macros' clock pins hang on buffers beside the
 register tree's leaves.
 
-.. list-table:: Clock arrival at the registers of the base (``make clocks CLOCK_STAGE=6_final`` in ``make signoff`` on ``b583954``, extracted)
+.. list-table:: Clock arrival at the registers of the base (``make clocks CLOCK_STAGE=6_final`` in ``make signoff`` on ``035f2c7``, extracted)
    :header-rows: 1
 
    * - Clock
@@ -467,7 +468,7 @@ The block has 16 scan chains, each within one clock domain and balanced within i
 ``scan_out[n]``. ``scan_en`` selects shift and also opens every clock gate. The kit's scan flops have only an
 inverted output, so a chain with an odd count of inversions returns each bit inverted.
 
-.. list-table:: Scan chains (``make scan-check`` on the base's final netlist in ``make signoff`` on ``b583954``)
+.. list-table:: Scan chains (``make scan-check`` on the base's final netlist in ``make signoff`` on ``035f2c7``)
    :header-rows: 1
 
    * - Chain
@@ -508,8 +509,7 @@ Views
 REVISION=short`` those of the shortened revision into ``build/apure_dsc_short/views``. The shortened build
 makes the base layout first if it is missing, because it takes the base's netlist, pins and scan order. The
 Liberty model and SPEF of each corner are written by a separate tool run, with only that corner's libraries
-loaded (``flow/views.tcl``). Both commands were run on the layouts of the second freeze after ``make signoff`` on
-``b583954``, and ``make views-pin-check REVISION=short`` found the shortened revision's abstract with its 384 west,
+loaded (``flow/views.tcl``). Both commands were run on the layouts of commit ``035f2c7``, and ``make views-pin-check REVISION=short`` found the shortened revision's abstract with its 384 west,
 east and south pins identical to the base's and its 37 north pins in order. They were run on a clean checkout of
 the first RTL in release 1.0 (*Release 1.0*) and gave the same files as the working build there, apart from the
 date stamps inside the GDS. That comparison has not been repeated for the second freeze.

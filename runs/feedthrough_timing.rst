@@ -102,6 +102,31 @@ our nets as before the ECO, over 0.1 fF on 4,928 nets, and the worst setup path 
 track are the same as on release 1.0. No end misses a target with the wires present, so nothing was resized or
 moved off a track beside the feedthroughs.
 
+The layouts of commit ``035f2c7``
+---------------------------------
+
+``make feedthrough-timing`` ran on both revisions after their whole runs in ``make signoff`` on commit ``035f2c7``
+(about 15 minutes each). Without the wires the figures are those whole runs.
+
+=========  =====  ======  ========  ======================  ====================  ================
+Revision   Mode   Corner  Clock     Setup without / with    Hold without / with   Ends -5 ps setup
+                                                                                  / hold
+=========  =====  ======  ========  ======================  ====================  ================
+shortened  func   SS      core_clk  +55.7 / +50.7           +21.2 / +25.7         9,642 / 730
+shortened  func   FF      core_clk  +466.4 / +456.1         +12.9 / +8.8          5,816 / 92
+shortened  func   FF      lnk_clk   +2493.7 / +2492.6       +11.4 / +10.5         214 / 0
+shortened  shift  FF      core_clk  +5330.0 / +5319.8       +12.9 / +8.8          5,594 / 92
+base       func   SS      core_clk  +28.1 / +30.3           +27.2 / +26.9         6,360 / 279
+base       func   FF      core_clk  +469.0 / +466.7         +12.8 / +12.5         4,300 / 52
+base       func   FF      hclk      +1978.9 / +1978.1       +12.5 / +12.0         1 / 0
+=========  =====  ======  ========  ======================  ====================  ================
+
+The wires add 5.47 pF to the shortened revision's nets (over 0.1 fF on 5,353 nets) and 4.83 pF to the base's. Both
+revisions meet every limit of the specification with the wires present. The shortened revision then reads hold at
+FF under the block's own goal of 10 ps on four ends, all scan inputs of ``u_packetizer_0``'s slot registers
+(``g_slot[1].hold_data[222]`` at +8.8 ps, the others from +9.6 to +9.8 ps). The hold stage works on the layout
+without the wires, so it does not see these ends. The base keeps +12.0 ps.
+
 What this leaves out
 --------------------
 

@@ -57,3 +57,7 @@ second_freeze_base,2026-12-22,RTL c316ec9 (make signoff on commit b583954),376x2
 second_freeze_short,2026-12-22,RTL c316ec9 (make signoff on commit b583954),376x209.52,GDS (flow timing after 5_3_hold; 684 hold buffers),171693,41.1,2189.5,1646.2,0.0,12.8,0,0,25499.0,57.92,6.24,second_freeze.rst
 signoff_second_short,2026-12-22,RTL c316ec9 (make signoff on commit b583954),376x209.52,whole sign-off (SIGNOFF FAIL: goals hold_slack_ns 0.0060 under 0.010; sign-off timing),171693,55.7,-,-,0.0,6.0,0,0,25231.1,57.92,6.24,second_freeze.rst
 signoff_second_base,2026-12-22,RTL c316ec9 (make signoff on commit b583954),376x235,whole sign-off (SIGNOFF PASS; 28 checks; sign-off timing),171560,28.1,-,-,0.0,11.1,0,0,25261.4,51.72,4.23,second_freeze.rst
+hold_extraction_base,2026-12-22,RTL c316ec9 (make signoff on commit 035f2c7),376x235,GDS (5_3_hold timed on sign-off's extraction; 908 hold buffers),171837,22.4,2293.9,1630.0,0.0,12.8,0,0,25575.5,51.75,4.22,hold_extraction.rst
+hold_extraction_short,2026-12-22,RTL c316ec9 (make signoff on commit 035f2c7),376x209.52,GDS (5_3_hold timed on sign-off's extraction; 1022 hold buffers),172031,50.7,2227.9,1658.6,0.0,12.9,0,0,25523.7,57.95,6.23,hold_extraction.rst
+signoff_third_short,2026-12-22,RTL c316ec9 (make signoff on commit 035f2c7),376x209.52,whole sign-off (SIGNOFF PASS; 29 checks; sign-off timing),172031,55.7,-,-,0.0,11.4,0,0,25255.8,57.95,6.23,hold_extraction.rst
+signoff_third_base,2026-12-22,RTL c316ec9 (make signoff on commit 035f2c7),376x235,whole sign-off (SIGNOFF PASS; 28 checks; sign-off timing),171837,28.1,-,-,0.0,12.5,0,0,25281.6,51.75,4.22,hold_extraction.rst

@@ -121,7 +121,6 @@ one in each whole run, and a ``make signoff`` under the release bars.
 Next
 ----
 
-The shortened revision needs its 10 ps back on the ends that sign-off reads lower than the flow. Either the hold
-stage aims higher at macro data pins, where the gap was largest, or an ECO on this routed database buffers the
-ends that the run's timing tables list under 12 ps, as ECO 1 did. Either way the shortened revision then needs a
-whole run of its own.
+The shortened revision needed its 10 ps back on the ends that sign-off read lower than the flow. The hold stage now
+times the routed layout on sign-off's own extraction, and both revisions passed their whole runs on commit
+``035f2c7`` (``runs/hold_extraction.rst``).
