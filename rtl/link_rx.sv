@@ -315,6 +315,8 @@ module link_rx #(
   logic        ss_seen;
   logic        sdp_good;
   logic [1:0]  ss_slot;
+  logic        packet_header;
+  logic        short_pps;
   logic        lane_mismatch;
 
   assign pps_chunk = {pps_bank[14*8 +: 8], pps_bank[15*8 +: 8]};
@@ -343,6 +345,8 @@ module link_rx #(
     ss_seen = 1'b0;
     sdp_good = 1'b0;
     ss_slot = 2'd0;
+    packet_header = 1'b0;
+    short_pps = 1'b0;
     lane_mismatch = 1'b0;
 
     // lost stream
@@ -403,10 +407,16 @@ module link_rx #(
 
           PARSE_BLANK:
             if (aligned[s][0] == CODE_SS) begin
+              // The word pipeline takes one SS per clock, so a packet that
+              // began and ended earlier in this clock is judged here. With
+              // the PPS header it is far too short.
+              if (ss_seen && packet_header)
+                short_pps = 1'b1;
               state = PARSE_SDP;
               next_sdp_count = 6'd0;
               ss_seen = 1'b1;
               ss_slot = 2'(s);
+              packet_header = 1'b0;
             end else if (aligned[s][0] == CODE_BE) begin
               state = PARSE_DATA;
 
@@ -432,8 +442,12 @@ module link_rx #(
               sdp_good = next_sdp_count == 6'(SDP_SYMBOLS);
             end else if (aligned[s][0][8]) begin
               state = PARSE_BLANK;
-            end else if (next_sdp_count != 6'd63) begin
-              next_sdp_count = next_sdp_count + 6'd1;
+            end else begin
+              if (next_sdp_count == 6'd0)
+                packet_header = {aligned[s][3][7:0], aligned[s][2][7:0], aligned[s][1][7:0], aligned[s][0][7:0]} ==
+                                PPS_HEADER;
+              if (next_sdp_count != 6'd63)
+                next_sdp_count = next_sdp_count + 6'd1;
             end
 
           PARSE_DATA:
@@ -540,6 +554,7 @@ module link_rx #(
   logic         stage_ss;
   logic [1:0]   stage_ss_slot;
   logic         stage_sdp_good;
+  logic         stage_short_pps;
 
   always_comb
     for (int s = 0; s < 4; s++)
@@ -561,6 +576,7 @@ module link_rx #(
       pack_start <= 1'b0;
       stage_ss <= 1'b0;
       stage_sdp_good <= 1'b0;
+      stage_short_pps <= 1'b0;
     end else begin
       stage_keep <= start_cancel ? 4'd0 : keep;
       wait_keep <= start_cancel ? 4'd0 : stage_keep;
@@ -568,6 +584,7 @@ module link_rx #(
       pack_start <= frame_start;
       stage_ss <= ss_seen && link_enable;
       stage_sdp_good <= sdp_good;
+      stage_short_pps <= short_pps && link_enable;
     end
 
   // word packing
@@ -749,7 +766,7 @@ module link_rx #(
       capture_clean <= 1'b0;
       parity_error_set <= 1'b0;
     end else begin
-      parity_error_set <= 1'b0;
+      parity_error_set <= stage_short_pps;
       if (pps_word_take) begin
         if (pps_word_index == 4'd0) begin
           parity_good <= word_good;
@@ -759,7 +776,7 @@ module link_rx #(
           capture_clean <= capture_clean && capture_allowed;
         end
         if (pps_word_last)
-          parity_error_set <= !pps_good;
+          parity_error_set <= !pps_good || stage_short_pps;
       end
     end
 
@@ -778,7 +795,7 @@ module link_rx #(
     end else if (pps_clear) begin
       pps_pass <= 1'b0;
       pps_held <= 1'b0;
-    end else if (header_next) begin
+    end else if (header_next || stage_short_pps) begin
       pps_pass <= 1'b0;
       pps_held <= 1'b0;
     end else if (pps_word_take && pps_word_last) begin
