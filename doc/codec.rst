@@ -468,10 +468,14 @@ Timing of a slice in the decoder
 --------------------------------
 
 The decoder starts a slice ``initial_dec_delay`` core cycles after the first byte of the slice's first chunk is
-written into its rate buffer, or when it has finished the previous slice, whichever is later. From then on it
-decodes one pixel per cycle and never spends a cycle of its own between groups, lines or slices. It waits only
-when the mux words requested before the next group have not yet arrived, and each such cycle raises ``rate_buffer_error``. Because the engine decodes one pixel per core clock and the picture line takes 1920 core cycles, the
-``initial_dec_delay`` of the DSC rate model holds in core cycles.
+written into its rate buffer, 4 to 6 cycles after the slice's first 40 bytes are in its rate buffer, or when it has
+finished the previous slice, whichever is latest. The second bound comes from the head loader, which reads those 40
+bytes one 8-byte unit per cycle behind their writes, so the figure depends on how closely they arrive. It decides
+only when ``initial_dec_delay`` is below about 12. Once started, the decoder decodes one pixel per cycle and never
+spends a cycle of its own between groups, lines or slices. It waits only when the mux words requested before the
+next group have not yet arrived, and each such cycle raises ``rate_buffer_error``. Because the engine decodes one
+pixel per core clock and the picture line takes 1920 core cycles, the ``initial_dec_delay`` of the DSC rate model
+holds in core cycles.
 
 Rate buffer and the accept rule
 -------------------------------
