@@ -29,6 +29,7 @@ FLIPPED_BIT = 8 * (5 + 5 * 3 + 1) + 2
 # header of a secondary data packet that is not a PPS, and the symbol times of a packet from SS to SE
 OTHER_SDP_HEADER = bytes([0x00, 0x20, 0x7F, 0x00])
 PACKET_SYMBOLS = dp_link.SDP_BYTES // dp_link.LANES + 2
+SHORT_PACKET_SYMBOLS = len(dp_link.SDP_HEADER) // dp_link.LANES + 2
 
 # The event table has no bit of its own for a decode error, so we expect it on rate_buffer_error.
 DECODE_ERROR_EVENT = "rate_buffer_error"
@@ -78,12 +79,13 @@ class FrameSpec:
     decode_errors: int = 0
     pps_symbol: int | None = None
     next_packet: tuple | None = None
+    short_packet: tuple | None = None
     first_blank: int | None = None
 
     def events(self):
         """Events raised by this frame's blanking and start, and by its decode errors."""
         found = set()
-        if self.pps_flip_bit is not None or self.bad_pps_line is not None:
+        if self.pps_flip_bit is not None or self.bad_pps_line is not None or self.short_packet is not None:
             found.add("pps_parity_error")
         if self.start_held:
             found.add("frame_start_dropped")
@@ -155,16 +157,23 @@ def invalid_history_group(line):
 
 def line_packets(spec, index, framing):
     """(SS symbol time, body) of the packets in line index of a frame, counting its blanking lines and then its
-    first active line. next_packet is (fill symbol times, body) of a packet right behind the PPS packet."""
+    first active line. next_packet is (fill symbol times, body) of a packet right behind the PPS packet.
+    short_packet is (fill symbol times, lnk_sym slot) of a PPS packet of header bytes alone, which goes between
+    the two."""
     if index == spec.bad_pps_line:
         return ((framing.sdp_start, dp_link.sdp_packet(spec.pps, FLIPPED_BIT)),)
     if not spec.send_pps or index != spec.pps_line:
         return ()
     start = framing.sdp_start if spec.pps_symbol is None else spec.pps_symbol
     packets = [(start, dp_link.sdp_packet(spec.pps, spec.pps_flip_bit))]
+    follow = start + PACKET_SYMBOLS
+    if spec.short_packet is not None:
+        follow += spec.short_packet[0]
+        packets.append((follow, dp_link.SDP_HEADER))
+        follow += SHORT_PACKET_SYMBOLS
     if spec.next_packet is not None:
         gap, body = spec.next_packet
-        packets.append((start + PACKET_SYMBOLS + gap, body))
+        packets.append((follow + gap, body))
     return tuple(packets)
 
 
@@ -239,11 +248,36 @@ def build(case):
                                      for picture in pictures], case.vc[port], case.dsi_line_period,
                                     case.dsi_front_porch) for port in range(2))
 
-    # line starts in link words
+    # line starts in symbol times, then in link words
     starts = np.cumsum([case.framing.lead_in] + [line.length or case.framing.line_symbols for line in lines])
+    words = dp_link.frame_stream(case.framing, lines)
+    slots = short_packet_slots(case, lines, starts, words)
+    wanted = [spec.short_packet[1] for spec in case.frames if spec.short_packet is not None]
+    assert slots == wanted, f"{case.name}: short PPS packets in lnk_sym slots {slots}, wanted {wanted}"
     starts //= dp_link.SYMBOLS_PER_CLOCK
     spans = [(int(starts[first]), int(starts[end])) for first, end in spans]
-    return dp_link.frame_stream(case.framing, lines), expected, spans
+    return words, expected, spans
+
+
+def short_packet_slots(case, lines, starts, words):
+    """Slot in its lnk_sym word of the SS of every PPS packet that holds its header bytes alone, read back from the
+    words. Each must be followed by its SE and, with no fill, by the SS of the next packet."""
+    if not any(body == dp_link.SDP_HEADER for line in lines for _, body in line.packets):
+        return []
+    if any(case.framing.skew):
+        raise ValueError(f"{case.name}: a short packet's slot needs lane skew 0")
+    symbols = dp_link.words_to_symbols(words)
+    slots = []
+    for line, start in zip(lines, starts):
+        for time, body in line.packets:
+            if body != dp_link.SDP_HEADER:
+                continue
+            position = int(start) + time
+            codes = [symbols[position + offset] for offset in (0, 2, 3)]
+            assert all((code == want).all() for code, want in zip(codes, (dp_link.SS, dp_link.SE, dp_link.SS))), \
+                f"{case.name}: short packet at symbol {position} is not SS, header, SE, SS"
+            slots.append(position % dp_link.SYMBOLS_PER_CLOCK)
+    return slots
 
 
 def core_cycles(link_clocks):
@@ -479,6 +513,17 @@ def cases():
              [FrameSpec(line_pps, texture(1, 50 + gap), vblank=2, next_packet=(gap, other_packet)) for gap in range(8)]
              + [FrameSpec(line_pps, texture(1, 58 + gap), vblank=2, next_packet=(gap, dp_link.sdp_packet(line_pps)))
                 for gap in range(4)]),
+        Case("ppsshort", "one-line frames with two blanking lines. In every other frame the good PPS packet at symbol "
+             "time 8 is followed after 4 to 7 fill symbols by a PPS packet of the four header bytes alone (one symbol "
+             "time, so it fails the length check and the frame is dropped), and at once by a packet with header bytes "
+             "00 20 7F 00. The short packet's SS is in slot 1, 2, 3 and then 0 of its lnk_sym word, so in the last "
+             "one the next packet's SS comes in the same link clock. Each such frame is followed by a good frame "
+             "with its good PPS alone", framing,
+             [spec for slot in (1, 2, 3, 0)
+              for spec in (FrameSpec(line_pps, texture(1, 100 + slot), "dropped", vblank=2,
+                                     short_packet=(4 + slot, slot), next_packet=(0, other_packet)),
+                           FrameSpec(line_pps, texture(1, 104 + slot), vblank=2))],
+             events={"pps_parity_error"}),
         Case("ppslate", "one-line frames with two blanking lines, whose PPS packet ends 5 to 11 symbol times before "
              "the first active line's BE: right before the BS with that BE at symbol time 4 to 10, 2 to 4 symbol "
              "times before the BS with the BE at 4, and in the first active line's own fill 5 to 8 symbol times "
