@@ -20,6 +20,9 @@ module apure_dsc_tb;
   localparam logic [5:0] TYPE_VSYNC = 6'h01;
   localparam logic [5:0] TYPE_HSYNC = 6'h21;
 
+  // The standard's string escapes have no \r, and a simulator may read "\r" as the letter r.
+  localparam byte CARRIAGE_RETURN = 8'h0D;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_DSI_CFG = 12'h008;
@@ -194,7 +197,7 @@ module apure_dsc_tb;
     i = 0;
     while (i < line.len() && (line[i] == " " || line[i] == "\t"))
       i++;
-    if (i >= line.len() || line[i] == "\n" || line[i] == "\r")
+    if (i >= line.len() || line[i] == "\n" || line[i] == CARRIAGE_RETURN)
       return 1;
     if (line[i] == "#")
       return 1;
@@ -216,7 +219,7 @@ module apure_dsc_tb;
     while ($fgets(line, file) > 0) begin
       if (is_comment(line))
         continue;
-      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == CARRIAGE_RETURN))
         line = line.substr(0, line.len() - 2);
       split = 0;
       while (split < line.len() && line[split] != " " && line[split] != "\t")
