@@ -39,6 +39,7 @@ module apure_dsc_tb;
   localparam logic [31:0] ID_VALUE = 32'h4453_4301;
 
   localparam logic [31:0] EVENT_FIFO_OVERFLOW = 32'h01;
+  localparam logic [31:0] EVENT_PPS_PARITY = 32'h02;
   localparam logic [31:0] EVENTS_TIMED = 32'h06;
   localparam logic [31:0] EVENTS_ALL = 32'hFF;
   localparam logic [31:0] EVENTS_ABANDON = 32'hB8;
@@ -1063,12 +1064,16 @@ module apure_dsc_tb;
   task automatic check_end_registers(logic [31:0] events, logic [31:0] allowed, bit undisturbed);
     logic [31:0] reads[$];
     int decoded;
+    int dropped;
     int refused;
     decoded = 0;
+    dropped = 0;
     refused = 0;
     foreach (link_outcome[f]) begin
       if (link_outcome[f] == DECODED)
         decoded++;
+      if (link_outcome[f] == DROPPED)
+        dropped++;
       if (link_outcome[f] == REFUSED && f >= first_counted)
         refused++;
     end
@@ -1095,7 +1100,7 @@ module apure_dsc_tb;
       end
     end
     check_value("REFUSED_COUNT", reads[3], refused);
-    if (undisturbed && decoded == link_outcome.size())
+    if (undisturbed && decoded + dropped == link_outcome.size())
       check_value("FRAME_COUNT", reads[2], decoded);
   endtask
 
@@ -1562,6 +1567,28 @@ module apure_dsc_tb;
     end
   endtask
 
+  // In a stream run each link frame that must raise pps_parity_error is
+  // judged on its own. The bit is cleared once the frame before has been
+  // judged and must be set again by the frame's blanking. The last one is left
+  // set for the final register check.
+  task automatic parity_checks();
+    logic [31:0] reads[$];
+    foreach (frame_events[f]) begin
+      if ((frame_events[f] & EVENT_PPS_PARITY) == 0)
+        continue;
+      if (f > 0) begin
+        if (link_active_start[f - 1] + EVENT_CHECK_WORDS >= link_active_end[f - 1])
+          fail($sformatf("link frame %0d too short to clear pps_parity_error before link frame %0d", f - 1, f));
+        wait (link_position >= link_active_start[f - 1] + EVENT_CHECK_WORDS);
+        bus_access({write_op(REG_IRQ_STATUS, EVENT_PPS_PARITY)}, reads);
+      end
+      wait (link_position >= link_active_start[f] + EVENT_CHECK_WORDS);
+      bus_access({read_op(REG_IRQ_STATUS)}, reads);
+      check_value($sformatf("IRQ_STATUS pps_parity_error in link frame %0d", f), reads[0], EVENT_PPS_PARITY,
+                  EVENT_PPS_PARITY);
+    end
+  endtask
+
   // register map
   task automatic register_map_test();
     logic [11:0] writable[5];
@@ -1858,6 +1885,8 @@ module apure_dsc_tb;
     program_registers(test_name == "regs" ? 32'h0 : EVENTS_ALL, gated_parts ? 32'h1 : 32'h3);
     wait_bus_cycles(40);
 
+    // the case before left its last word here, which the waits below would take as already played
+    link_position = -1;
     link_done = 1'b0;
     fork
       play_link();
@@ -1872,6 +1901,7 @@ module apure_dsc_tb;
       "bus_reset": bus_reset_in(disturbed);
       "overflow": overflow_in(disturbed);
       "events": frame_event_checks();
+      "stream": parity_checks();
       default: ;
     endcase
     if (gated_parts)
