@@ -61,3 +61,7 @@ hold_extraction_base,2026-12-22,RTL c316ec9 (make signoff on commit 035f2c7),376
 hold_extraction_short,2026-12-22,RTL c316ec9 (make signoff on commit 035f2c7),376x209.52,GDS (5_3_hold timed on sign-off's extraction; 1022 hold buffers),172031,50.7,2227.9,1658.6,0.0,12.9,0,0,25523.7,57.95,6.23,hold_extraction.rst
 signoff_third_short,2026-12-22,RTL c316ec9 (make signoff on commit 035f2c7),376x209.52,whole sign-off (SIGNOFF PASS; 29 checks; sign-off timing),172031,55.7,-,-,0.0,11.4,0,0,25255.8,57.95,6.23,hold_extraction.rst
 signoff_third_base,2026-12-22,RTL c316ec9 (make signoff on commit 035f2c7),376x235,whole sign-off (SIGNOFF PASS; 28 checks; sign-off timing),171837,28.1,-,-,0.0,12.5,0,0,25281.6,51.75,4.22,hold_extraction.rst
+third_freeze_base,2026-12-22,RTL 78dff29 (make gds on commit 48a5e08),376x235,GDS (5_3_hold on sign-off's extraction; 770 hold buffers),170732,50.1,2323.9,1612.7,0.0,13.0,1,0,25473.9,51.63,4.90,third_freeze.rst
+third_freeze_short,2026-12-22,RTL 78dff29 (make gds on commit 48a5e08),376x209.52,GDS (5_3_hold on sign-off's extraction; 952 hold buffers),172590,36.2,2277.1,1620.1,0.0,13.0,4,0,25603.9,58.05,5.08,third_freeze.rst
+signoff_fourth_short,2026-12-22,RTL 78dff29 (make signoff on commit c3a1271),376x209.52,whole sign-off (SIGNOFF PASS; 29 checks; sign-off timing),172590,43.2,-,-,0.0,13.0,4,0,25336.0,58.05,5.08,third_freeze.rst
+signoff_fourth_base,2026-12-22,RTL 78dff29 (make signoff on commit c3a1271),376x235,whole sign-off (SIGNOFF PASS; 28 checks; sign-off timing),170732,53.6,-,-,0.0,8.5,1,0,25179.9,51.63,4.90,third_freeze.rst

@@ -1,32 +1,32 @@
 name,figure,value
 apure_dsc,bench_gpix_per_s,3.2
-apure_dsc,cell_area_um2,25281.6
+apure_dsc,cell_area_um2,25179.9
 apure_dsc,core_area_um2,88322.9
 apure_dsc,die_area_um2,90782.5
 apure_dsc,excepted_endpoints,3324
 apure_dsc,exceptions,10
-apure_dsc,hold_slack_ns,0.012499
+apure_dsc,hold_slack_ns,0.008512
 apure_dsc,max_delays_ns,1.25
 apure_dsc,period_ns,1.25
-apure_dsc,power_mw,75.9202
-apure_dsc,setup_slack_ns,0.028117
-apure_dsc,synth_cells,141752
+apure_dsc,power_mw,75.9576
+apure_dsc,setup_slack_ns,0.053614
+apure_dsc,synth_cells,141633
 apure_dsc,timed_endpoints,135260
-apure_dsc,wire_length_um,1.04247e+06
+apure_dsc,wire_length_um,1.04269e+06
 apure_dsc_short,bench_gpix_per_s,3.2
-apure_dsc_short,cell_area_um2,25255.8
+apure_dsc_short,cell_area_um2,25336
 apure_dsc_short,core_area_um2,78779.9
 apure_dsc_short,die_area_um2,81138
 apure_dsc_short,excepted_endpoints,3324
 apure_dsc_short,exceptions,10
-apure_dsc_short,hold_slack_ns,0.01138
+apure_dsc_short,hold_slack_ns,0.012956
 apure_dsc_short,max_delays_ns,1.25
 apure_dsc_short,period_ns,1.25
-apure_dsc_short,power_mw,76.3827
-apure_dsc_short,setup_slack_ns,0.055665
-apure_dsc_short,synth_cells,141752
+apure_dsc_short,power_mw,76.2867
+apure_dsc_short,setup_slack_ns,0.043231
+apure_dsc_short,synth_cells,141633
 apure_dsc_short,timed_endpoints,135260
-apure_dsc_short,wire_length_um,1.07758e+06
+apure_dsc_short,wire_length_um,1.08038e+06
 apure_dsc_short_eco1,bench_gpix_per_s,3.2
 apure_dsc_short_eco1,cell_area_um2,23834
 apure_dsc_short_eco1,core_area_um2,78779.9
