@@ -127,6 +127,35 @@ FF under the block's own goal of 10 ps on four ends, all scan inputs of ``u_pack
 (``g_slot[1].hold_data[222]`` at +8.8 ps, the others from +9.6 to +9.8 ps). The hold stage works on the layout
 without the wires, so it does not see these ends. The base keeps +12.0 ps.
 
+The layouts of commit ``c3a1271``
+---------------------------------
+
+The third RTL freeze laid both revisions out anew (``runs/third_freeze.rst``). ``make feedthrough-timing`` ran on
+both after their whole runs in ``make signoff`` on commit ``c3a1271`` (about 15 minutes each, the shortened
+revision's beside the base's whole run).
+
+=========  =====  ======  ========  ======================  ====================  ================
+Revision   Mode   Corner  Clock     Setup without / with    Hold without / with   Ends -5 ps setup
+                                                                                  / hold
+=========  =====  ======  ========  ======================  ====================  ================
+shortened  func   SS      core_clk  +43.2 / +43.2           +22.2 / +23.8         8,755 / 482
+shortened  func   FF      core_clk  +487.3 / +486.3         +13.0 / +11.3         3,605 / 2
+shortened  func   FF      lnk_clk   +2485.4 / +2485.5       +13.0 / +12.8         155 / 0
+shortened  shift  FF      core_clk  +5381.9 / +5375.0       +13.0 / +11.3         3,977 / 2
+base       func   SS      core_clk  +53.6 / +36.7           +8.5 / +25.6          7,103 / 175
+base       func   FF      core_clk  +495.4 / +467.4         +12.1 / +11.5         2,930 / 7
+base       func   TT      core_clk  +370.4 / +366.2         +10.8 / +20.6         4,556 / 9
+=========  =====  ======  ========  ======================  ====================  ================
+
+The wires add 5.31 pF to the shortened revision's nets (over 0.1 fF on 5,337 nets) and 4.62 pF (over 0.1 fF on 4,851 nets) to the base's.
+The shortened revision now keeps the block's own 10 ps with the wires present: its worst hold end at FF reads
++11.3 ps (``u_packetizer_0.next_block[17][1]``, a scan input), against +8.8 ps on the layout of ``035f2c7``.
+On the base the wires take setup at SS from +53.6 to +36.7 ps, on a path from ``u_packetizer_0.free_count[5]``
+into its reorder buffer's write data, whose launch net gains 5.74 fF beside a reserved track. Hold at SS rises
+from +8.5 to +25.6 ps. The copy with the wires is timed in a run of its own on its own extraction, and the input
+delays of ``scan_in`` follow the register that each run takes as reference (``runs/third_freeze.rst``). Which
+register that run took was not read out. The base's worst hold with the wires is +11.5 ps at FF.
+
 What this leaves out
 --------------------
 
