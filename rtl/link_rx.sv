@@ -438,8 +438,12 @@ module link_rx #(
 
           PARSE_SDP:
             if (aligned[s][0] == CODE_SE) begin
+              // Only the packet that was open when this clock began can have
+              // full length, and only its SE goes to the word pipeline. A
+              // later packet in this clock is judged on its own SS.
               state = PARSE_BLANK;
-              sdp_good = next_sdp_count == 6'(SDP_SYMBOLS);
+              if (!ss_seen)
+                sdp_good = next_sdp_count == 6'(SDP_SYMBOLS);
             end else if (aligned[s][0][8]) begin
               state = PARSE_BLANK;
             end else begin
