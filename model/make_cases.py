@@ -80,6 +80,7 @@ class FrameSpec:
     pps_symbol: int | None = None
     next_packet: tuple | None = None
     short_packet: tuple | None = None
+    end_slot: int | None = None
     first_blank: int | None = None
 
     def events(self):
@@ -251,32 +252,41 @@ def build(case):
     # line starts in symbol times, then in link words
     starts = np.cumsum([case.framing.lead_in] + [line.length or case.framing.line_symbols for line in lines])
     words = dp_link.frame_stream(case.framing, lines)
-    slots = short_packet_slots(case, lines, starts, words)
-    wanted = [spec.short_packet[1] for spec in case.frames if spec.short_packet is not None]
-    assert slots == wanted, f"{case.name}: short PPS packets in lnk_sym slots {slots}, wanted {wanted}"
+    checks = (("short PPS packets' SS", dp_link.SDP_HEADER, {0: dp_link.SS, 2: dp_link.SE, 3: dp_link.SS}, 0,
+               [spec.short_packet[1] for spec in case.frames if spec.short_packet is not None]),
+              ("PPS packets' SE before a one-symbol packet", OTHER_SDP_HEADER,
+               {-PACKET_SYMBOLS: dp_link.SS, -1: dp_link.SE, 0: dp_link.SS, 2: dp_link.SE}, -1,
+               [spec.end_slot for spec in case.frames if spec.end_slot is not None]))
+    for what, body, codes, anchor, wanted in checks:
+        slots = packet_slots(case, lines, starts, words, body, codes, anchor)
+        assert slots == wanted, f"{case.name}: {what} in lnk_sym slots {slots}, wanted {wanted}"
     starts //= dp_link.SYMBOLS_PER_CLOCK
     spans = [(int(starts[first]), int(starts[end])) for first, end in spans]
     return words, expected, spans
 
 
-def short_packet_slots(case, lines, starts, words):
-    """Slot in its lnk_sym word of the SS of every PPS packet that holds its header bytes alone, read back from the
-    words. Each must be followed by its SE and, with no fill, by the SS of the next packet."""
-    if not any(body == dp_link.SDP_HEADER for line in lines for _, body in line.packets):
+def packet_slots(case, lines, starts, words, body, codes, anchor=0):
+    """Slot in its lnk_sym word of the symbol anchor symbol times after the SS of every packet that carries body,
+    read back from the words. The control codes at the offsets in codes, counted from the same SS, and the
+    descrambled bytes of the packet must be as given."""
+    if not any(packet == body for line in lines for _, packet in line.packets):
         return []
     if any(case.framing.skew):
-        raise ValueError(f"{case.name}: a short packet's slot needs lane skew 0")
+        raise ValueError(f"{case.name}: a packet's slot needs lane skew 0")
     symbols = dp_link.words_to_symbols(words)
+    plain = dp_link.descramble(symbols)
     slots = []
     for line, start in zip(lines, starts):
-        for time, body in line.packets:
-            if body != dp_link.SDP_HEADER:
+        for time, packet in line.packets:
+            if packet != body:
                 continue
             position = int(start) + time
-            codes = [symbols[position + offset] for offset in (0, 2, 3)]
-            assert all((code == want).all() for code, want in zip(codes, (dp_link.SS, dp_link.SE, dp_link.SS))), \
-                f"{case.name}: short packet at symbol {position} is not SS, header, SE, SS"
-            slots.append(position % dp_link.SYMBOLS_PER_CLOCK)
+            for offset, code in codes.items():
+                assert (symbols[position + offset] == code).all(), \
+                    f"{case.name}: symbol {position + offset} is not {code:#x}, {offset} from the SS at {position}"
+            read = plain[position + 1:position + 1 + len(body) // dp_link.LANES].astype(np.uint8).tobytes()
+            assert read == body, f"{case.name}: packet at symbol {position} carries {read.hex()}"
+            slots.append((position + anchor) % dp_link.SYMBOLS_PER_CLOCK)
     return slots
 
 
@@ -524,6 +534,13 @@ def cases():
                                      short_packet=(4 + slot, slot), next_packet=(0, other_packet)),
                            FrameSpec(line_pps, texture(1, 104 + slot), vblank=2))],
              events={"pps_parity_error"}),
+        Case("ppsend", "one-line frames with two blanking lines, whose good PPS packet ends with its SE in slot 0, 1, 2 "
+             "and then 3 of its lnk_sym word and is followed at once by a packet of one symbol time with header bytes "
+             "00 20 7F 00 (ignored), then by fill and BE. In the first frame the one-symbol packet's SS, header bytes "
+             "and SE fill the rest of the link clock that holds the PPS packet's SE. Every frame must be decoded "
+             "and raise no event", framing,
+             [FrameSpec(line_pps, texture(1, 110 + slot), vblank=2, pps_symbol=framing.sdp_start + 1 + slot,
+                        next_packet=(0, OTHER_SDP_HEADER), end_slot=slot) for slot in range(4)]),
         Case("ppslate", "one-line frames with two blanking lines, whose PPS packet ends 5 to 11 symbol times before "
              "the first active line's BE: right before the BS with that BE at symbol time 4 to 10, 2 to 4 symbol "
              "times before the BS with the BE at 4, and in the first active line's own fill 5 to 8 symbol times "
