@@ -1567,26 +1567,25 @@ module apure_dsc_tb;
     end
   endtask
 
-  // In a stream run each link frame that must raise pps_parity_error is
-  // judged on its own. The bit is cleared once the frame before has been
-  // judged and must be set again by the frame's blanking. The last one is left
-  // set for the final register check.
+  // In a stream run every link frame is judged on its own pps_parity_error,
+  // which must be set if the case lists it for the frame and clear otherwise.
+  // The bit is cleared right after each frame but the last has been judged, so
+  // the final register check expects the last frame's bit.
   task automatic parity_checks();
     logic [31:0] reads[$];
     foreach (frame_events[f]) begin
-      if ((frame_events[f] & EVENT_PPS_PARITY) == 0)
-        continue;
-      if (f > 0) begin
-        if (link_active_start[f - 1] + EVENT_CHECK_WORDS >= link_active_end[f - 1])
-          fail($sformatf("link frame %0d too short to clear pps_parity_error before link frame %0d", f - 1, f));
-        wait (link_position >= link_active_start[f - 1] + EVENT_CHECK_WORDS);
-        bus_access({write_op(REG_IRQ_STATUS, EVENT_PPS_PARITY)}, reads);
-      end
+      if (f + 1 < frame_events.size() && link_active_start[f] + EVENT_CHECK_WORDS >= link_active_end[f])
+        fail($sformatf("link frame %0d too short to clear pps_parity_error before link frame %0d", f, f + 1));
       wait (link_position >= link_active_start[f] + EVENT_CHECK_WORDS);
-      bus_access({read_op(REG_IRQ_STATUS)}, reads);
-      check_value($sformatf("IRQ_STATUS pps_parity_error in link frame %0d", f), reads[0], EVENT_PPS_PARITY,
-                  EVENT_PPS_PARITY);
+      if (f + 1 < frame_events.size())
+        bus_access({read_op(REG_IRQ_STATUS), write_op(REG_IRQ_STATUS, EVENT_PPS_PARITY)}, reads);
+      else
+        bus_access({read_op(REG_IRQ_STATUS)}, reads);
+      check_value($sformatf("IRQ_STATUS pps_parity_error in link frame %0d", f), reads[0],
+                  frame_events[f] & EVENT_PPS_PARITY, EVENT_PPS_PARITY);
     end
+    if (frame_events.size() > 0)
+      want_events = (want_events & ~EVENT_PPS_PARITY) | (frame_events[frame_events.size() - 1] & EVENT_PPS_PARITY);
   endtask
 
   // register map
@@ -1901,7 +1900,8 @@ module apure_dsc_tb;
       "bus_reset": bus_reset_in(disturbed);
       "overflow": overflow_in(disturbed);
       "events": frame_event_checks();
-      "stream": parity_checks();
+      // link_gate_checks reads IRQ_STATUS in a gated run and must have the bus to itself
+      "stream": if (!gated_parts) parity_checks();
       default: ;
     endcase
     if (gated_parts)
