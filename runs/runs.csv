@@ -65,3 +65,5 @@ third_freeze_base,2026-12-22,RTL 78dff29 (make gds on commit 48a5e08),376x235,GD
 third_freeze_short,2026-12-22,RTL 78dff29 (make gds on commit 48a5e08),376x209.52,GDS (5_3_hold on sign-off's extraction; 952 hold buffers),172590,36.2,2277.1,1620.1,0.0,13.0,4,0,25603.9,58.05,5.08,third_freeze.rst
 signoff_fourth_short,2026-12-22,RTL 78dff29 (make signoff on commit c3a1271),376x209.52,whole sign-off (SIGNOFF PASS; 29 checks; sign-off timing),172590,43.2,-,-,0.0,13.0,4,0,25336.0,58.05,5.08,third_freeze.rst
 signoff_fourth_base,2026-12-22,RTL 78dff29 (make signoff on commit c3a1271),376x235,whole sign-off (SIGNOFF PASS; 28 checks; sign-off timing),170732,53.6,-,-,0.0,8.5,1,0,25179.9,51.63,4.90,third_freeze.rst
+fourth_freeze_base,2026-12-23,RTL 769953b (make gds on commit 769953b),376x235,GDS (5_3_hold on sign-off's extraction; 734 hold buffers),171532,39.0,2166.2,1668.4,0.0,13.0,1,0,25554.2,51.72,4.35,fourth_freeze.rst
+fourth_freeze_short,2026-12-23,RTL 769953b (make gds on commit 769953b),376x209.52,GDS (5_3_hold on sign-off's extraction; 1183 hold buffers),172810,25.5,2173.9,1665.1,0.0,12.9,2,0,25562.5,58.00,4.79,fourth_freeze.rst
