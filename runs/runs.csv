@@ -67,3 +67,5 @@ signoff_fourth_short,2026-12-22,RTL 78dff29 (make signoff on commit c3a1271),376
 signoff_fourth_base,2026-12-22,RTL 78dff29 (make signoff on commit c3a1271),376x235,whole sign-off (SIGNOFF PASS; 28 checks; sign-off timing),170732,53.6,-,-,0.0,8.5,1,0,25179.9,51.63,4.90,third_freeze.rst
 fourth_freeze_base,2026-12-23,RTL 769953b (make gds on commit 769953b),376x235,GDS (5_3_hold on sign-off's extraction; 734 hold buffers),171532,39.0,2166.2,1668.4,0.0,13.0,1,0,25554.2,51.72,4.35,fourth_freeze.rst
 fourth_freeze_short,2026-12-23,RTL 769953b (make gds on commit 769953b),376x209.52,GDS (5_3_hold on sign-off's extraction; 1183 hold buffers),172810,25.5,2173.9,1665.1,0.0,12.9,2,0,25562.5,58.00,4.79,fourth_freeze.rst
+signoff_fifth_short,2026-12-23,RTL 769953b (make signoff --release on commit ca2c782),376x209.52,whole sign-off (SIGNOFF PASS; 30 checks; sign-off timing),172810,26.3,-,-,0.0,10.4,2,0,25294.6,58.00,4.79,fourth_freeze.rst
+signoff_fifth_base,2026-12-23,RTL 769953b (make signoff --release on commit ca2c782),376x235,whole sign-off (SIGNOFF PASS; 29 checks; sign-off timing),171532,39.2,-,-,0.0,12.1,1,0,25260.2,51.72,4.35,fourth_freeze.rst
