@@ -156,6 +156,41 @@ from +8.5 to +25.6 ps. The copy with the wires is timed in a run of its own on i
 delays of ``scan_in`` follow the register that each run takes as reference (``runs/third_freeze.rst``). Which
 register that run took was not read out. The base's worst hold with the wires is +11.5 ps at FF.
 
+The layouts of commit ``ca2c782``
+---------------------------------
+
+The fourth RTL freeze laid both revisions out anew (``runs/fourth_freeze.rst``). ``make feedthrough-timing`` and
+``make feedthrough-timing REVISION=short`` ran side by side, with 6 jobs each, after the whole runs in
+``SIGNOFF_ARGS=--release make signoff`` on commit ``ca2c782`` in the same clean clone (about 15 minutes each).
+
+=========  =====  ======  ========  ======================  ====================  ================
+Revision   Mode   Corner  Clock     Setup without / with    Hold without / with   Ends -5 ps setup
+                                                                                  / hold
+=========  =====  ======  ========  ======================  ====================  ================
+shortened  func   SS      core_clk  +26.3 / +22.3           +10.9 / +23.9         6,964 / 193
+shortened  func   FF      core_clk  +487.6 / +479.4         +10.4 / +11.7         3,712 / 5
+shortened  func   FF      lnk_clk   +2491.6 / +2491.8       +13.0 / +13.0         306 / 0
+shortened  shift  FF      core_clk  +5370.9 / +5366.4       +10.4 / +11.7         3,077 / 5
+base       func   SS      core_clk  +39.2 / +37.4           +20.0 / +20.0         6,637 / 135
+base       func   FF      core_clk  +487.8 / +464.2         +12.8 / +9.0          3,866 / 49
+base       func   FF      lnk_clk   +2487.2 / +2487.4       +12.1 / +12.4         122 / 0
+=========  =====  ======  ========  ======================  ====================  ================
+
+The wires add 5.10 pF to the shortened revision's nets (over 0.1 fF on 5,347 nets) and 4.71 pF (over 0.1 fF on
+4,750 nets) to the base's. Both revisions meet every limit of the specification with the wires present.
+
+The shortened revision keeps the block's own 10 ps with the wires: its worst hold end at FF reads +11.7 ps, on
+``g_engine[3].u_engine.u_rate_store.head_data[151]``'s scan input. Its worst hold end without the wires,
+``scan_in[3]``, is an input port path whose input delay each run refers to the register that it takes as
+reference near the mean clock arrival, and the copy with the wires is timed on its own extraction, so that end
+does not keep its figure between the two runs. Its worst setup path with the wires runs from
+``g_engine[0].u_engine.u_group_parser.group_bits[0]`` into engine 0's rate control (+22.3 ps), with three nets
+beside a reserved track, the most loaded by 2.37 fF.
+
+On the base the worst hold end at FF falls from +12.8 to +9.0 ps, on the scan input of
+``u_frame_ctrl.pps_readback[94]``, so with the wires the base does not keep the 10 ps that only the shortened
+revision is held to. Setup at SS keeps +37.4 ps on the same path as without the wires.
+
 What this leaves out
 --------------------
 
