@@ -26,7 +26,7 @@ Both revisions have the same width and the same west, south and east edges. All 
 those of the DEF and of the abstract LEF, whose origin is the lower left corner of its ``SIZE`` box. The die area
 starts at (0.052, 0.160) um, so the abstract is that much larger than the die area in x and y.
 
-.. list-table:: Outlines (routed DEFs of the third freeze)
+.. list-table:: Outlines (routed DEFs of the fourth freeze)
    :header-rows: 1
 
    * - Item
@@ -42,33 +42,33 @@ starts at (0.052, 0.160) um, so the abstract is that much larger than the die ar
      - 380.054 x 239.06 um
      - 380.054 x 213.68 um
    * - Utilization, routed
-     - 51.63%
-     - 58.05%
+     - 51.72%
+     - 58.00%
 
 The base core was sized for 50% utilization at 1.6:1 and the shortened core for 56%, from the cells of the first
 RTL freeze (23,990.3 um2 of routed cells and 20,128.8 um2 of macros). The mends before the second freeze added
-about 1,800 cells to each rate buffer, so the same outlines now hold 51.63% and 58.05%. They stay as they were,
+about 1,800 cells to each rate buffer, so the same outlines now hold 51.72% and 58.00%. They stay as they were,
 because the base's die is bounded by the specification and the north neighbour's strip has not changed. The
 settings are in ``flow/config.mk``, and ``REVISION=short`` selects them.
 
-.. list-table:: Sign-off (whole runs in ``make signoff`` on commit ``c3a1271``)
+.. list-table:: Sign-off (whole runs in ``SIGNOFF_ARGS=--release make signoff`` on commit ``ca2c782``)
    :header-rows: 1
 
    * - Figure
      - Base
      - Shortened (tapes out)
    * - Verdict
-     - ``SIGNOFF PASS``, 28 checks passed and none failed
      - ``SIGNOFF PASS``, 29 checks passed and none failed
+     - ``SIGNOFF PASS``, 30 checks passed and none failed
    * - Worst setup at SS, func, 5% OCV
-     - +53.6 ps on ``core_clk``
-     - +43.2 ps on ``core_clk``
+     - +39.2 ps on ``core_clk``
+     - +26.3 ps on ``core_clk``
    * - Worst hold, all modes and corners
-     - +8.5 ps at SS (input ``scan_in[5]``)
-     - +13.0 ps at FF (a scan input in ``u_packetizer_0``)
+     - +12.1 ps at FF (input ``lnk_sym[27]``)
+     - +10.4 ps at FF (input ``scan_in[3]``)
    * - Power at SS, workload
-     - 75.96 mW, of which 49.90 mW in the macros
-     - 76.29 mW, of which 49.91 mW in the macros
+     - 75.94 mW, of which 49.89 mW in the macros
+     - 76.17 mW, of which 49.91 mW in the macros
    * - DRC deck
      - no marker beyond the rules that stock blocks break, on 188 of the die's 936 windows
      - no marker beyond the rules that stock blocks break, on 172 of the die's 858 windows
@@ -78,11 +78,12 @@ Hold margin for the top
 
 Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the block aims to keep
 10 ps itself. The flow puts hold buffers on the routed layout wherever it reads under 13 ps, timed on the same
-extraction as sign-off's (``flow/route_hold.tcl``). Sign-off then read no end under 13.0 ps on the shortened
-revision, which tapes out. With the top's feedthrough wires on every reserved track it read +11.3 ps (below),
-so hold at the top stays met as long as flat timing reads our ends no more than 11 ps worse than we do. The base reads +8.5 ps on ``scan_in[5]`` at SS, because the flow refers the input delays
-to another register than sign-off does (``runs/third_freeze.rst``). Only the shortened revision is held to the
-10 ps.
+extraction as sign-off's (``flow/route_hold.tcl``). Sign-off then read +10.4 ps at FF on the shortened revision,
+which tapes out, on the input ``scan_in[3]``, because it refers the input delays to another register than the
+flow does (``runs/third_freeze.rst``). With the top's feedthrough wires on every reserved track it read +11.7 ps
+(below). Hold at the top therefore stays met as long as flat timing reads our ends no more than 10 ps worse than
+we do. The base reads +12.1 ps, and +9.0 ps with the feedthrough wires. Only the shortened revision is held to
+the 10 ps.
 
 Pins
 ----
@@ -91,8 +92,8 @@ The block has 421 signal pins and the VDD and VSS pins. West and east pins are M
 wide, and north and south pins are M5 shapes of the same size turned, except ``core_clk``, which is 0.4 um deep.
 West and east pins stay below y = 160 um so that they keep their places in the shortened outline. The pin placer
 places each group's pins inside its region from the netlist, so every RTL freeze moves pins along their own
-edges. The third freeze moved 394 of the 421 pins against the second (median 2.2 um, at most 21.7 um), and the
-second had moved 396 against releases 1.0 and 1.1. ``doc/pins/`` holds the current places, and the top must take
+edges. The fourth freeze moved 394 of the 421 pins against the third (median 2.1 um, at most 37.9 um), the third
+had moved 394 against the second, and the second 396 against releases 1.0 and 1.1. ``doc/pins/`` holds the current places, and the top must take
 them from there.
 
 .. list-table:: Pins of the base (``doc/pins/apure_dsc.csv``)
@@ -107,7 +108,7 @@ them from there.
      - M4
      - 146
      - ``lnk_clk``, ``lnk_rst_n``, ``lnk_sym[143:0]``
-     - y 66.988 to 117.004 (``lnk_clk`` at 85.708)
+     - y 66.892 to 118.156 (``lnk_clk`` at 85.708)
    * - East
      - M4
      - 75
@@ -117,12 +118,12 @@ them from there.
      - M4
      - 75
      - DSI port 1 (``dsi1_*``)
-     - y 14.668 to 25.516
+     - y 14.860 to 25.516
    * - South
      - M5
      - 88
      - ``hclk``, ``hresetn`` and the AHB-Lite slave ports
-     - x 85.408 to 95.968 (``hclk`` at 85.696), and ``htrans[0]``, which the block does not read, alone at 4.960
+     - x 74.176 to 95.872 (``hclk`` at 74.176), and ``htrans[0]``, which the block does not read, alone at 4.960
    * - North
      - M5
      - 37
@@ -177,10 +178,10 @@ for routing blockages, so there the tracks show only as empty.
 
 Our own sign-off sees the tracks empty. ``make feedthrough-timing`` times a copy of the routed layout with one
 minimum-width M7 wire on every reserved track over the die's full height, extracted with our wires (*Timing with
-the top's feedthroughs*, ``runs/feedthrough_timing.rst``). On the shortened revision of commit ``c3a1271`` the
-wires added 5.31 pF to our nets in all, setup at SS stayed at +43.2 ps (+43.2 ps without), and hold at FF read
-+11.3 ps (+13.0 ps without) on a scan input of ``u_packetizer_0``, so the block keeps its own 10 ps with the
-wires too. The capacitance counts as to ground, so crosstalk from
+the top's feedthroughs*, ``runs/feedthrough_timing.rst``). On the shortened revision of commit ``ca2c782`` the
+wires added 5.10 pF to our nets in all, setup at SS read +22.3 ps (+26.3 ps without), and hold at FF read
++11.7 ps (+10.4 ps without) on a scan input of ``g_engine[3].u_engine.u_rate_store``, so the block keeps its own
+10 ps with the wires too. The capacitance counts as to ground, so crosstalk from
 feedthroughs that switch against our wires is not in these figures.
 
 Power
@@ -231,8 +232,8 @@ the source points of each revision's sign-off configuration from its floorplan D
 elsewhere on the block, our IR figures no longer hold and must be measured again with the real points.
 
 The specification allows a static drop of 3% of the supply on each rail at SS, which is 18.9 mV at 0.63 V. In the
-whole runs in ``make signoff`` on commit ``c3a1271`` the base used 1.98% (12.5 mV) on VDD and 2.28% (14.3 mV) on
-VSS, and the shortened revision 2.00% (12.6 mV) on VDD and 2.32% (14.6 mV) on VSS, at the lower FIFO register file near (42.9, 34.9) um. These figures
+whole runs in ``make signoff`` on commit ``ca2c782`` the base used 1.98% (12.5 mV) on VDD and 2.27% (14.3 mV) on
+VSS, and the shortened revision 2.00% (12.6 mV) on VDD and 2.31% (14.6 mV) on VSS, at the lower FIFO register file near (42.9, 34.9) um. These figures
 take the bumps as ideal sources, so the drop in the top's own grid, bumps and package adds to them. The 3% is our
 share of the chip's budget, not a margin that the top may spend.
 
@@ -269,7 +270,7 @@ ports at 100 MHz in phase.
 Each clock has a separate tree inside the block, and the macros' clock pins hang on buffers beside the
 register tree's leaves.
 
-.. list-table:: Clock arrival at the registers of the base (``make clocks CLOCK_STAGE=6_final`` in ``make signoff`` on ``c3a1271``, extracted)
+.. list-table:: Clock arrival at the registers of the base (``make clocks CLOCK_STAGE=6_final`` in ``make signoff`` on ``ca2c782``, extracted)
    :header-rows: 1
 
    * - Clock
@@ -280,27 +281,27 @@ register tree's leaves.
      - Port registers from the mean at SS
    * - ``core_clk``
      - 29,500
-     - 529.4 ps
-     - 68.5 ps
-     - 282.8 ps
-     - within 24.4 ps
+     - 548.2 ps
+     - 96.0 ps
+     - 288.4 ps
+     - within 31.2 ps
    * - ``lnk_clk``
      - 2,336
-     - 223.3 ps
-     - 19.1 ps
-     - 116.4 ps
-     - within 3.8 ps
+     - 275.4 ps
+     - 17.9 ps
+     - 144.3 ps
+     - within 5.5 ps
    * - ``hclk``
      - 350
-     - 194.5 ps
-     - 9.7 ps
-     - 99.5 ps
-     - within 3.0 ps
+     - 168.4 ps
+     - 10.2 ps
+     - 88.6 ps
+     - within 5.5 ps
 
 The shortened revision builds its trees again. Its ``make clocks CLOCK_STAGE=6_final`` in the same command gives a
-mean ``core_clk`` arrival of 529.8 ps at SS and 276.1 ps at FF with 81.1 ps of skew at SS, ``lnk_clk`` 251.4 ps
-and ``hclk`` 185.8 ps. Its port registers lie within 33.9 ps of the mean at SS, the furthest being
-``u_packetizer_0.dsi_valid``, and sign-off's port skew on ``core_clk`` is 31.8 ps against its limit of 62.5 ps.
+mean ``core_clk`` arrival of 506.7 ps at SS and 268.2 ps at FF with 69.9 ps of skew at SS, ``lnk_clk`` 221.7 ps
+and ``hclk`` 168.6 ps. Its port registers lie within 26.8 ps of the mean at SS, the furthest being
+``u_packetizer_1.dsi_valid``, and sign-off's port skew on ``core_clk`` is 27.9 ps against its limit of 62.5 ps.
 
 Every port budget below counts from the clock edge at the register nearest the clock's mean arrival, not at the
 clock pin. The top must therefore clock the logic that faces our ports later than our clock pins by the mean
@@ -470,7 +471,7 @@ The block has 16 scan chains, each within one clock domain and balanced within i
 ``scan_out[n]``. ``scan_en`` selects shift and also opens every clock gate. The kit's scan flops have only an
 inverted output, so a chain with an odd count of inversions returns each bit inverted.
 
-.. list-table:: Scan chains (``make scan-check`` on the base's final netlist in ``make signoff`` on ``c3a1271``)
+.. list-table:: Scan chains (``make scan-check`` on the base's final netlist in ``make signoff`` on ``ca2c782``)
    :header-rows: 1
 
    * - Chain
@@ -511,8 +512,11 @@ Views
 REVISION=short`` those of the shortened revision into ``build/apure_dsc_short/views``. The shortened build
 makes the base layout first if it is missing, because it takes the base's netlist, pins and scan order. The
 Liberty model and SPEF of each corner are written by a separate tool run, with only that corner's libraries
-loaded (``flow/views.tcl``). Both commands were run on the layouts that ``make signoff`` built in a clean
-clone of commit ``c3a1271``, and ``make views-pin-check REVISION=short`` found the shortened revision's abstract
+loaded (``flow/views.tcl``), since a session with several corners loaded gives the fast model the slow
+corner's delays and so hides hold misses at the top. On the shortened revision of commit ``ca2c782`` the models
+give 656.6 ps at SS and 333.9 ps at FF from ``core_clk`` to ``dsi0_valid`` (rising, smallest input slew and load).
+Both commands were run on the layouts that ``make signoff`` built in a clean clone of commit ``ca2c782``, and
+``make views-pin-check REVISION=short`` found the shortened revision's abstract
 with its 384 west, east and south pins identical to the base's and its 37 north pins in order. On the first RTL
 in release 1.0 (*Release 1.0*) the views of a clean checkout were compared with those of the working build and
 were the same apart from the date stamps inside the GDS. That comparison has not been repeated since.
