@@ -31,6 +31,10 @@ OTHER_SDP_HEADER = bytes([0x00, 0x20, 0x7F, 0x00])
 PACKET_SYMBOLS = dp_link.SDP_BYTES // dp_link.LANES + 2
 SHORT_PACKET_SYMBOLS = len(dp_link.SDP_HEADER) // dp_link.LANES + 2
 
+# PPS format fields, each with a value that the bridge refuses while every other field is good
+UNSUPPORTED_FORMATS = (("vbr_enable", 1), ("simple_422", 1), ("native_422", 1), ("native_420", 1), ("convert_rgb", 0),
+                       ("dsc_version_minor", 1))
+
 # The event table has no bit of its own for a decode error, so we expect it on rate_buffer_error.
 DECODE_ERROR_EVENT = "rate_buffer_error"
 
@@ -489,6 +493,12 @@ def cases():
         Case("refused", "a frame at 10 bits per component (refused, data discarded), then a good frame", framing,
              [FrameSpec(make(slice_height=2, pic_height=2, bits_per_component=10), None, "refused", seed=8),
               FrameSpec(make(slice_height=2, pic_height=2), texture(2, 9))], events={"pps_refused"}),
+        Case("formats", "one-line frames whose PPS differs from a good one in one format field that the bridge does "
+             "not take: " + ", ".join(f"{name} {value}" for name, value in UNSUPPORTED_FORMATS) + " (each refused, "
+             "data discarded), then a good frame", framing,
+             [FrameSpec(make(slice_height=1, pic_height=1, **{name: value}), None, "refused", seed=120 + number)
+              for number, (name, value) in enumerate(UNSUPPORTED_FORMATS)]
+             + [FrameSpec(line_pps, texture(1, 130))], events={"pps_refused"}),
         Case("rclimit", f"an 8-line slice at the largest accepted rc_bits ({rc_bits(rc_accepted)}) whose rate model "
              f"fills and drains, then a 2-line frame just over it ({rc_bits(rc_refused)}, refused), lines every "
              "486 link clocks (1920 core cycles) with no fill", dp_link.Framing(period=486),
