@@ -84,7 +84,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=stream +case=tu86,history,parity,truncated,ppsgap,ppslate,ppsshort,ppsend",
+      "+test=stream +case=tu86,history,parity,truncated,ppsgap,ppslate,ppsshort,ppsend,formats",
       "+test=stream +case=basic:basic:basic,ppschange,blanking +link_enable_late +ready_random +ready_pct=85 +seed=7 +dsi_line_period=1200",
       "+test=flat +case=flatbusy +ready_random +ready_random_port=1 +ready_pct=60 +seed=3",
       "+test=stream +case=rclimit,tall,blanking +dsi_line_period=5200",
